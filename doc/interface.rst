@@ -1,0 +1,452 @@
+Interface of vfpu_slot
+======================
+
+The slot is seen from the DSP core through four ports: the issue port, the
+load port, the result port and an AXI4-Lite slave. All of them are synchronous.
+The issue, load and result ports are on ``clk`` (1.25 ns) and the AXI4-Lite
+slave is on ``axi_clk`` (2.5 ns). Both clocks come from one PLL and their rising
+edges are aligned, so every ``axi_clk`` rising edge is also a ``clk`` rising
+edge. ``LANES`` (8 in this implementation) sets the width of the lane-sized
+ports.
+
+In this document an *edge* is a rising edge of ``clk``. A signal is *sampled at
+an edge* when a register captures it there, and a transfer is *accepted at an
+edge* when the conditions below hold at that edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 800 MHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, synchronous to ``clk``.
+   * - ``axi_clk``
+     - in
+     - 1
+     - Register clock, 400 MHz, rising edges aligned with ``clk``.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - Register reset, active low, synchronous to ``axi_clk``.
+   * - ``issue_valid``
+     - in
+     - 1
+     - An instruction is on ``issue_instr``.
+   * - ``issue_instr``
+     - in
+     - 48
+     - The instruction (see `Instructions`_).
+   * - ``issue_stall``
+     - out
+     - 1
+     - The slot cannot take an instruction at the next edge.
+   * - ``load_valid``
+     - in
+     - 1
+     - A register write is on the load port.
+   * - ``load_index``
+     - in
+     - 6
+     - Register number, 0 to 63.
+   * - ``load_mask``
+     - in
+     - LANES
+     - Bit *i* enables the write in lane *i*.
+   * - ``load_data``
+     - in
+     - 64 x LANES
+     - Bits [64i+63:64i] are lane *i*'s word.
+   * - ``result_valid``
+     - out
+     - 1
+     - A micro-op result is on the result port.
+   * - ``result_data``
+     - out
+     - 64 x LANES
+     - Bits [64i+63:64i] are lane *i*'s result, zero for a masked lane.
+   * - ``result_flags``
+     - out
+     - 8 x LANES
+     - Bits [8i+7:8i] are lane *i*'s exception flags, zero for a masked lane.
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - Write address handshake.
+   * - ``s_axi_awaddr``
+     - in
+     - 8
+     - Write byte address.
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - Write data handshake.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - Byte enables of the write data.
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - Write response handshake.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - Always OKAY (0).
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+     - Read address handshake.
+   * - ``s_axi_araddr``
+     - in
+     - 8
+     - Read byte address.
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+     - Read data handshake.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - Read data.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - Always OKAY (0).
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 4 x LANES + 2
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 4 x LANES + 2
+     - Scan chain outputs.
+
+Scan chain *4i+k* (k = 0 to 3) runs through lane *i*. Chain *4 x LANES* holds
+the top level's ``clk`` registers and chain *4 x LANES + 1* its ``axi_clk``
+registers. The chains are stitched after placement. In the RTL the lane and
+top chains are wired port to port and the scan outputs of the top level's own
+chains are tied low.
+
+Word formats
+------------
+
+Every lane word is 64 bits. In FP32 mode it holds one complex number,
+``{imag[63:32], real[31:0]}``. In FP16 mode it holds two complex numbers,
+``{imag1[63:48], real1[47:32], imag0[31:16], real0[15:0]}``. Both are IEEE 754
+binary32 and binary16 encodings.
+
+A lane's 8 flag bits are ``{pair1[3:0], pair0[3:0]}``, each pair ordered as
+below. In FP32 mode pair 0 carries the flags and pair 1 is zero. The flags of a
+complex result are the OR of those of its real and imaginary parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+   * - 0
+     - inexact
+   * - 1
+     - underflow
+   * - 2
+     - overflow
+   * - 3
+     - invalid
+
+Instructions
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:46
+     - ``op``
+     - 0 no operation, 1 ``FMA``, 2 ``XFORM`` (transform), 3 reserved (no operation).
+   * - 45
+     - ``fp16``
+     - 0 one complex FP32 FMA per lane, 1 two complex FP16 FMAs per lane.
+   * - 44:39
+     - ``ra``
+     - Register of operand a.
+   * - 38:33
+     - ``rb``
+     - Register of operand b, read in the source lane chosen by ``net``.
+   * - 32:27
+     - ``rc``
+     - Register of operand c.
+   * - 26:24
+     - ``csel``
+     - Addend: 0 register ``rc``, 1 forwarded result, 2 and 3 no addend,
+       4 to 7 accumulator ``csel - 4``.
+   * - 23
+     - ``acc_we``
+     - Write the result into an accumulator.
+   * - 22:21
+     - ``acc``
+     - Accumulator written when ``acc_we`` is set.
+   * - 20
+     - ``neg_p``
+     - Negate the product: the result is -(a*b) + c.
+   * - 19
+     - ``neg_c``
+     - Negate the addend.
+   * - 18
+     - ``conj_b``
+     - Use the complex conjugate of b.
+   * - 17:16
+     - ``net``
+     - b source: 0 own lane, 1 broadcast of lane ``sel``, 2 rotation
+       (lane *i* takes lane (*i* + ``sel``) mod LANES), 3 skewed rotation
+       (as 2, and source lane *s* reads register (``rb`` + *s*) mod 64).
+   * - 15:13
+     - ``sel``
+     - Lane number or rotation amount, taken modulo LANES.
+   * - 12:9
+     - ``steps``
+     - ``XFORM`` only: number of steps less one (1 to 16 steps).
+   * - 8:0
+     - reserved
+     - Ignored.
+
+"No addend" adds -0, which leaves every product unchanged, a -0 product
+included. The addend read from register ``rc`` (``csel`` 0) comes from the
+lane's own register file; only b goes through the network.
+
+``FMA`` is one micro-op. Every enabled lane computes a*b + c on its own
+operands, rounded once for each real and imaginary part.
+
+``XFORM`` with S steps is 3S micro-ops. It runs three accumulation chains
+(j = 0, 1, 2) over S steps (s = 0 to S-1), interleaved so that micro-op
+k = 3s + j belongs to chain j. Micro-op k has:
+
+- a from register (``ra`` + k) mod 64,
+- b from register (``rb`` + s) mod 64, through the network as ``net`` says,
+- for s = 0, the addend that ``csel`` names, with register (``rc`` + j) mod 64
+  for ``csel`` 0 and accumulator (``csel`` - 4 + j) mod 4 for ``csel`` 4 to 7;
+  for s > 0, the forwarded result, which is that of micro-op k - 3 of the same
+  chain,
+- when ``acc_we`` is set and s = S-1, a write of accumulator (``acc`` + j) mod 4,
+- every other field as in the instruction.
+
+A matrix-vector product y = Mx with three rows is an ``XFORM`` whose matrix is
+stored with element M[j][s] in register ``ra`` + 3s + j and whose vector
+element x[s] is in register ``rb`` + s.
+
+Issue port
+----------
+
+An instruction is accepted at an edge where ``issue_valid`` is high,
+``issue_stall`` is low, ``rst_n`` is high, and ``axi_rst_n`` was high at the
+last ``axi_clk`` edge before this one. The slot samples the rounding mode,
+flush control and lane mask with the instruction, so each micro-op uses the
+register values that held at the edge where its instruction was accepted.
+
+``issue_stall`` comes from a register. After an ``XFORM`` of S steps is
+accepted at edge e, it is high from edge e until edge e + 3S - 1 and the next
+instruction can be accepted at edge e + 3S, so that its first micro-op follows
+the last one of the transform with no gap. ``FMA`` and no-operation
+instructions do not raise it, so one instruction can be accepted at every edge.
+``issue_stall`` is also high in every cycle after an edge at which ``rst_n``
+was low, or at which the register domain was seen in reset.
+
+Results
+-------
+
+Every micro-op gives one result beat on the result port, in issue order. An
+instruction accepted at edge e (driven in cycle t, which ends at e) has micro-op
+k on the result port in cycle t + 11 + k, that is ``result_valid`` is high
+after edge e + 10 + k and is sampled by the core at edge e + 11 + k. A
+no-operation instruction gives no beat. The issue-to-result latency seen by the
+compiler is therefore 11.
+
+Load port
+---------
+
+A load is accepted at an edge where ``load_valid`` and ``rst_n`` are high. There
+is no stall: the slot takes one load at every edge. Lane *i* writes
+``load_data[64i+63:64i]`` into register ``load_index`` if ``load_mask[i]`` is
+set, in all three copies of its register file. A load accepted at edge n is
+written at edge n + 3.
+
+Forwarding and accumulators
+---------------------------
+
+Each lane keeps its latest result in the forwarding register and has four
+accumulators, each reset to +0. A micro-op that selects the forwarded result
+reads the forwarding register three edges after its issue edge, so it receives
+the result of the latest micro-op issued three or more edges before it (in a
+stream without gaps, exactly three). A micro-op that writes an accumulator does
+so at the same edge as the forwarding register. In FP16 mode both registers hold
+both pairs.
+
+A masked lane (lane mask bit clear) computes nothing for that micro-op: its
+forwarding register and accumulators keep their values, and its result and
+flags on the result port are zero. Its register file still serves reads for the
+network.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Reads of other addresses
+return 0 and writes to them are ignored. Bytes whose ``s_axi_wstrb`` bit is clear
+are not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 14 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - read, write
+     - 0
+     - [1:0] rounding mode (0 RNE, 1 RTZ, 2 RDN, 3 RUP); [2] ``ftz``, flush
+       subnormal results to zero; [3] ``daz``, treat subnormal inputs as zero.
+   * - 0x04
+     - ``LANE_MASK``
+     - read, write
+     - all LANES bits set
+     - [LANES-1:0] lane *i* computes when bit *i* is set.
+   * - 0x08
+     - ``FLAGS``
+     - read, write 1 to clear
+     - 0
+     - [7:0] sticky flags, the OR of ``result_flags`` over all lanes and all
+       beats since they were last cleared, in the layout of one lane's flags.
+   * - 0x0C
+     - ``ID``
+     - read
+     - 0x5646_01xx
+     - [7:0] LANES, [15:8] version 1, [31:16] 0x5646.
+
+``CTRL`` and ``LANE_MASK`` are in the ``axi_clk`` domain and are reset by
+``axi_rst_n`` alone. ``FLAGS`` is in the ``clk`` domain, gathered by result
+collection at the edge where a beat is put on the result port, and is reset by
+``rst_n`` alone.
+
+AXI4-Lite slave
+---------------
+
+The slave handles one write and one read at a time. ``s_axi_awready`` and
+``s_axi_wready`` rise together for one cycle after both ``s_axi_awvalid`` and
+``s_axi_wvalid`` are seen high with no write response pending, so address and
+data are accepted at the same ``axi_clk`` edge. The register is written at that
+edge and ``s_axi_bvalid`` rises after it. ``s_axi_arready`` rises for one cycle
+after ``s_axi_arvalid`` is seen high with no read data pending; the read data
+are the register's value before the accepting edge and ``s_axi_rvalid`` rises
+after it.
+
+The ready outputs come from ``axi_clk`` registers. They are low in every
+``axi_clk`` cycle that follows an ``axi_clk`` edge at which ``rst_n`` or
+``axi_rst_n`` was low, so an access is accepted only if both resets were high at
+the ``axi_clk`` edge before it. As AXI requires, the master holds its valid
+outputs low while ``axi_rst_n`` is low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Load and read of one register
+     - A micro-op issued at edge m reads the register file at edge m + 2, and a
+       load accepted at edge n writes it at edge n + 3. The read returns the old
+       value when m <= n + 1 (the macro returns the old word when a read and a
+       write of one address share an edge, at m = n + 1) and the new value when
+       m >= n + 2.
+   * - Two loads to one register
+     - They are written in acceptance order, so the later one stays.
+   * - Accumulator read within three edges of its write
+     - The writer issued at edge w writes at edge w + 9, and a reader issued at
+       edge r reads at edge r + 6 (it is sampled into the align register at
+       r + 7). A reader issued at w + 1 or w + 2 gets the earlier value, one
+       issued at w + 3 or later the new value.
+   * - Forwarded result with no micro-op three edges earlier
+     - The forwarding register still holds the latest result, from the
+       latest micro-op issued more than three edges earlier, or +0 after a reset.
+   * - AXI write while instructions are in flight
+     - Instructions accepted at or before the accepting ``axi_clk`` edge keep
+       the old ``CTRL`` and ``LANE_MASK`` values; those accepted after it use
+       the new ones.
+   * - Flag clear in the cycle a flag is set
+     - A write of ones to ``FLAGS`` accepted at ``axi_clk`` edge w clears those
+       bits at the ``clk`` edge w + 1. A flag raised by a beat put on the result
+       port at that same edge stays set; one raised at edge w or earlier is
+       cleared.
+   * - AXI read and write of one register together
+     - Both can be accepted at the same ``axi_clk`` edge. The read returns the
+       value before the write.
+   * - Load while an ``XFORM`` is expanding
+     - Allowed. Each micro-op follows the load rule above with its own issue
+       edge.
+
+Resets
+------
+
+Both resets are synchronous and active low. The issue, load and result port
+registers take ``rst_n`` from its pin, so no transfer is accepted or presented
+at an edge where ``rst_n`` is low. Every later pipeline stage takes a copy of
+``rst_n`` delayed by its own depth, so the reset passes down the pipeline
+behind the last transfer accepted before it and the release passes behind the
+first transfer accepted after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - What it does
+   * - ``rst_n`` alone
+     - Refuses instructions and loads, holds ``result_valid`` low and
+       ``issue_stall`` high, clears the sequencer, the forwarding registers,
+       the accumulators and ``FLAGS``, and holds the AXI ready outputs low.
+       Micro-ops accepted before the reset keep moving, but no beat is put on
+       the result port at an edge where ``rst_n`` is low. A reset held for at
+       least 10 edges therefore clears everything in flight. The register
+       files, ``CTRL`` and ``LANE_MASK`` keep their contents.
+   * - ``axi_rst_n`` alone
+     - Returns ``CTRL`` and ``LANE_MASK`` to their reset values, drops any
+       pending write response or read data, and holds the AXI ready outputs
+       low. The issue port refuses instructions and ``issue_stall`` is high
+       from the next ``clk`` edge. Instructions already accepted finish with
+       the values they sampled. Loads, results and ``FLAGS`` are not affected.
+   * - Both
+     - Both of the above.
+
+After a reset ends, a load can be accepted at the first edge at which
+``rst_n`` is high (edge r). ``issue_stall`` falls after edge r, so an
+instruction can be accepted from edge r + 1. After ``axi_rst_n`` is first
+high at ``axi_clk`` edge a, ``issue_stall`` falls after edge a + 1 and an
+instruction can be accepted from edge a + 2. An AXI access can be accepted from
+the ``axi_clk`` edge after the first one at which both resets are high.
