@@ -233,7 +233,8 @@ Instructions
      - Ignored.
 
 "No addend" adds -0, which leaves every product unchanged, a -0 product
-included. The addend read from register ``rc`` (``csel`` 0) comes from the
+included. ``neg_c`` negates whichever addend is chosen, so with "no addend" it
+adds +0. The addend read from register ``rc`` (``csel`` 0) comes from the
 lane's own register file; only b goes through the network.
 
 ``FMA`` is one micro-op. Every enabled lane computes a*b + c on its own
@@ -433,8 +434,9 @@ first transfer accepted after it.
        the accumulators and ``FLAGS``, and holds the AXI ready outputs low.
        Micro-ops accepted before the reset keep moving, but no beat is put on
        the result port at an edge where ``rst_n`` is low. A reset held for at
-       least 10 edges therefore clears everything in flight. The register
-       files, ``CTRL`` and ``LANE_MASK`` keep their contents.
+       least 10 edges therefore clears everything in flight. A load accepted
+       before the reset is still written. The register files, ``CTRL`` and
+       ``LANE_MASK`` keep their contents.
    * - ``axi_rst_n`` alone
      - Returns ``CTRL`` and ``LANE_MASK`` to their reset values, drops any
        pending write response or read data, and holds the AXI ready outputs

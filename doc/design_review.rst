@@ -1,0 +1,101 @@
+Design review
+=============
+
+The architecture plan was reviewed against the statement of work before any
+design work. Each finding below was shown with a failing case. The table keeps
+the case, its severity, the fix now in the specification, and the test or run
+that covers it. The last column says "open" where that test or run has not
+passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ar = br = ai = bi = 1.0, cr = 2^-100: the real part is exactly 2^-100,
+       but a window anchored at the products rounds it to 0. With all four at
+       2^-63 and cr = 1.0 the products fall below the window with opposite
+       signs and the exact 1.0 is flagged inexact; with ar = 2^-63(1 + 2^-23)
+       the sum is 1 + 2^-149 and RUP must give 0x3F800001.
+     - high
+     - Three exactness rules of the three-term sum, derived with the window
+       width in the plan's "Arithmetic" section.
+     - Testbench run ``r1_exact``: every R1 case and its variants in every
+       rounding mode, FP32 and FP16 (a = b = 256(1 + i), c = 2^-24), against
+       the exact reference model. Open.
+   * - R2
+     - Twelve registers between the issue pins and the result pins.
+     - high
+     - The top's micro-op register drives the macro read addresses directly.
+     - The testbench's latency assertion, in every run: each beat exactly at
+       t + 11 + k. Open.
+   * - R3
+     - r1*r2+r3 then r4*r5+r6 back to back computed r4*r2+r6, because a and c
+       were not held beside b.
+     - high
+     - A lane register for a and c at edge 3, beside the crossbar register.
+     - Testbench run ``backtoback``: distinct registers on every operand.
+       Open.
+   * - R4
+     - Lane ports on the south edge put about 630 nets into one channel with
+       560 usable tracks.
+     - high
+     - Lane ports on the west edge; each east lane has a channel of its own.
+     - Global route of the top with zero overflow and its congestion map.
+       Open.
+   * - R5
+     - Counting from the first instruction to the last result gives
+       N/(N + 11), below 1 for every N.
+     - medium
+     - The latency is subtracted, so a stream without bubbles gives exactly
+       1 and 2.
+     - Testbench run ``workload`` and the goals
+       ``bench_fp32_fma_per_lane_cycle`` and
+       ``bench_fp16_fma_per_lane_cycle``. Open.
+   * - R6
+     - Lane area sized at 0.5 um2 a cell put the first outline near 19%
+       utilization.
+     - high
+     - Lane outline derived from the synthesized area at 52% utilization.
+     - The floorplan check at placement, and the outline goal at RTL freeze.
+       Open.
+   * - R7
+     - A 60/40 split of the lane-boundary budget gave -80 ps flat with 100 ps
+       of clock offset and 20 ps of OCV, while each level passed alone.
+     - medium
+     - Lane 40%, top 50%, and 125 ps kept between them.
+     - Flat timing of the whole slot with each level's parasitics. Open.
+   * - R8
+     - An ideal RVT tree gives 415 ps to the farthest lane pin plus 190 ps in
+       the lane, 604 ps against 595 ps.
+     - medium
+     - LVT clock buffers and gates; 300 ps to the lane pin and 180 ps inside.
+     - The insertion and skew script on the routed flat design. Open.
+   * - R9
+     - With a registered reset, an instruction captured at the first reset
+       edge is accepted and lost, and a load in the first cycle after release
+       is dropped.
+     - high
+     - Port valid flops take ``rst_n`` from its pin, later stages a copy
+       delayed by their depth.
+     - Testbench runs ``core_reset`` and ``protocol``: resets in mid-traffic
+       and a transfer in the first cycle after each reset. Open.
+   * - R10
+     - During a core reset alone AXI accesses to the flags were accepted;
+       during an AXI reset alone issue sampled registers at reset values.
+     - high
+     - AXI ready outputs low while the core is in reset; ``issue_stall`` high
+       while the register domain is in reset.
+     - Testbench runs ``axi_reset`` and ``protocol``: AXI traffic during a
+       core reset, issue traffic during an AXI reset. Open.
+   * - R11
+     - The plan's "twice" was read as the synthesis ceiling.
+     - none
+     - Wording made plain: the locked ``cells`` is twice each estimate, and
+       sign-off allows synthesis up to 1.5 times that.
+     - No test needed. The synthesized cell counts are recorded in runs/.
