@@ -1,0 +1,116 @@
+The slot has one supply, VDD and VSS, with no power domains. Each lane has its
+own grid ending in M6 supply pins, and the top's grid lands on those pins from
+M7 and is fed from M8 and M9.
+
+Lane grid
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12 um, 0.072 um apart
+     - 5.4 um
+     - straps, also across the macros
+   * - M6
+     - horizontal
+     - 0.288 um, 0.096 um apart
+     - 5.4 um
+     - straps and the lane's supply pins
+
+The macros bring their supply on M4 bars that run across them. The lane's M5
+straps cross every macro at least once (8.36 um against a 5.4 um pitch) and
+join those bars with vias. The strap geometry is written by
+``flow/floorplan.py`` beside the floorplan, so ports and the clock pin are
+placed between straps.
+
+Slot grid
+~~~~~~~~~
+
+The strip and the channels have the lane's rails and M5 and M6 straps. Above
+them the top adds three layers that also cross the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a pair
+     - Role
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - straps that land on the lanes' M6 pins
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - mesh
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - mesh and the slot's supply pins
+
+The vias from M6 to M7 are placed at a cut pitch of 0.078 um and those from M8
+to M9 at 0.114 um, because the default arrays break the kit's cut spacing on
+those layers.
+
+Static drop
+~~~~~~~~~~~
+
+The limit of 2.5% of the supply is split into 1.0% inside a lane and 1.5% in
+the top, since the two drops add. At the typical corner (0.7 V) that is 7.0 mV
+and 10.5 mV. Sign-off measures the drop with 3 mW for each macro. The figures
+below are the estimate we sized the straps with, not a result.
+
+We take a lane at about 29 mW (20 mW of logic, a planning figure, and 9 mW in
+its macros) spread over 8,800 um2, which is 3.3 uW/um2, and the platform's
+wire resistance per micron of each layer (about 70, 19 and 12 ohm/um for
+minimum-width M1/M2, M5 and M6, and 12.5 ohm/um on M7), scaled to the strap
+width. A segment fed at both ends with a uniform load drops I R / 8.
+
+.. list-table:: Lane drop estimate
+   :header-rows: 1
+
+   * - Segment
+     - Current
+     - Resistance
+     - Drop
+   * - M1 and M2 rail between M5 straps (5.4 um)
+     - 7 uA
+     - 125 ohm
+     - 0.1 mV
+   * - M5 strap between M6 straps (5.4 um)
+     - 0.14 mA
+     - 21 ohm
+     - 0.4 mV
+   * - M6 strap between M7 straps (10.8 um)
+     - 0.27 mA
+     - 14 ohm
+     - 0.5 mV
+
+That is about 1 mV, 0.15% of the supply, against the lane's 1.0%. The macros
+draw four times the logic's current density, but each is fed by at least one
+M5 strap pair on a 28 um bar and adds well under a millivolt.
+
+The whole slot draws about 0.24 W (eight lanes and about 10 mW of top logic),
+or 0.34 A. With the M9 straps as the feed points, an M8 strap carries about
+2.2 mA between two M9 straps (4.5 ohm over 21.6 um, 1.2 mV) and an M7 strap
+about 1.1 mA between M8 straps (16 ohm, 2.2 mV). The top's drop is thus about
+3.5 mV, or 0.5%, against its 1.5%. Where sign-off is given the package's bump
+positions as feed points instead of the whole M9 straps, the M9 segments add
+their own drop, which is why the M9 pitch is kept at 21.6 um.
