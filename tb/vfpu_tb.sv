@@ -1,0 +1,1224 @@
+// Self-checking top-level testbench of vfpu_slot
+`timescale 1ns/1ps
+
+module vfpu_tb;
+
+  localparam int LANES = vfpu_pkg::LANES;
+  localparam int DATA_BITS = 64 * LANES;
+  localparam int FLAG_BITS = 8 * LANES;
+  localparam int SCAN_CHAINS = 4 * LANES + 2;
+  localparam int LATENCY = 11;
+  localparam int RESET_CYCLES = 16;
+  localparam int PROGRAM_DEPTH = 1 << 16;
+  localparam int MISMATCH_PRINTS = 5;
+  localparam int ERROR_PRINTS = 20;
+  localparam int BEAT_TIMEOUT = 400;
+  localparam int AXI_TIMEOUT = 64;
+  localparam logic [LANES-1:0] ALL_LANES = '1;
+
+  // Program record kinds
+  localparam logic [3:0] KIND_END = 4'd0;
+  localparam logic [3:0] KIND_LOAD = 4'd1;
+  localparam logic [3:0] KIND_ISSUE = 4'd2;
+  localparam logic [3:0] KIND_IDLE = 4'd3;
+  localparam logic [3:0] KIND_AXI_WRITE = 4'd4;
+  localparam logic [3:0] KIND_AXI_READ = 4'd5;
+  localparam logic [3:0] KIND_EXPECT = 4'd6;
+  localparam logic [3:0] KIND_CORE_RESET = 4'd7;
+  localparam logic [3:0] KIND_AXI_RESET = 4'd8;
+  localparam logic [3:0] KIND_WAIT = 4'd9;
+  localparam logic [3:0] KIND_FLUSH = 4'd10;
+  localparam logic [3:0] KIND_UNUSED = 4'd15;
+
+  // Register map
+  localparam logic [7:0] ADDR_CTRL = 8'h00;
+  localparam logic [7:0] ADDR_LANE_MASK = 8'h04;
+  localparam logic [7:0] ADDR_FLAGS = 8'h08;
+  localparam logic [7:0] ADDR_ID = 8'h0C;
+
+  // Instruction opcodes
+  localparam logic [1:0] OP_FMA = 2'd1;
+  localparam logic [1:0] OP_XFORM = 2'd2;
+
+  // FP32 constants used by the directed checks
+  localparam logic [31:0] FP32_ONE_PLUS_ULP = 32'h3F80_0001;
+  localparam logic [31:0] FP32_TWO_POW_127 = 32'h7F00_0000;
+  localparam logic [31:0] FP32_INFINITY = 32'h7F80_0000;
+
+  localparam logic [7:0] FLAG_INEXACT = 8'h01;
+  localparam logic [7:0] FLAG_OVERFLOW = 8'h04;
+
+  typedef struct packed {
+    logic flush;
+    logic [63:0] flags;
+    logic [511:0] data;
+  } expect_t;
+
+  // Ports of the slot
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_clk = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  logic issue_valid = 1'b0;
+  logic [47:0] issue_instr = '0;
+  logic issue_stall;
+
+  logic load_valid = 1'b0;
+  logic [5:0] load_index = '0;
+  logic [LANES-1:0] load_mask = '0;
+  logic [DATA_BITS-1:0] load_data = '0;
+
+  logic result_valid;
+  logic [DATA_BITS-1:0] result_data;
+  logic [FLAG_BITS-1:0] result_flags;
+
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [7:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [7:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  vfpu_slot dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .issue_valid   (issue_valid),
+    .issue_instr   (issue_instr),
+    .issue_stall   (issue_stall),
+    .load_valid    (load_valid),
+    .load_index    (load_index),
+    .load_mask     (load_mask),
+    .load_data     (load_data),
+    .result_valid  (result_valid),
+    .result_data   (result_data),
+    .result_flags  (result_flags),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clocks
+  //
+  // axi_clk toggles at every clk rising edge, so its rising edges fall on
+  // every other clk rising edge. next_edge_is_axi is set before the edge so
+  // that the monitors never race the clock assignment.
+  real period_ns = 1.25;
+  bit next_edge_is_axi = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      next_edge_is_axi = ~axi_clk;
+      clk = 1'b0;
+    end
+  end
+
+  // Bench state
+  //
+  // Edge E is the E-th rising edge of clk and ends cycle E. The bench drives
+  // every input at a falling edge of clk and reads every output there, so the
+  // values read after edge E are those of cycle E + 1.
+  string test_name;
+  string cases_dir;
+  string program_name;
+  int unsigned watchdog_cycles;
+
+  int unsigned edge_count = 0;
+  bit axi_edge = 1'b0;
+  bit checks_on = 1'b0;
+  logic rst_n_at_edge = 1'b0;
+  logic axi_rst_n_at_edge = 1'b0;
+  logic axi_rst_n_last_axi_edge = 1'b0;
+  logic axi_ok_at_edge = 1'b0;
+  logic bready_at_edge = 1'b0;
+  logic rready_at_edge = 1'b0;
+  logic stall_seen = 1'b1;
+
+  bit issue_accepted = 1'b0;
+  int unsigned issue_accept_edge = 0;
+  int unsigned instructions_accepted = 0;
+  int unsigned beat_due[$];
+  bit stall_busy = 1'b0;
+  int unsigned stall_busy_last = 0;
+
+  expect_t expect_queue[$];
+  int unsigned expect_pushed = 0;
+  int unsigned flush_requests = 0;
+  int unsigned flushes_done = 0;
+  int unsigned beats_checked = 0;
+  int unsigned beats_seen = 0;
+  int unsigned mismatches = 0;
+  int unsigned errors = 0;
+  int unsigned last_beat_edge = 0;
+
+  logic [7:0] flags_model = '0;
+  logic [7:0] flags_model_before = '0;
+  int unsigned flags_clear_edge = 0;
+  logic [7:0] flags_clear_bits = '0;
+
+  logic bvalid_last = 1'b0;
+  logic [1:0] bresp_last = '0;
+  logic rvalid_last = 1'b0;
+  logic [31:0] rdata_last = '0;
+  logic [1:0] rresp_last = '0;
+
+  bit measure_on = 1'b0;
+  bit measure_started = 1'b0;
+  int unsigned measure_first_edge = 0;
+  int unsigned measure_fma_per_lane = 0;
+
+  event cycle_start;
+
+  // Reporting
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= ERROR_PRINTS)
+      $display("ERROR at edge %0d: %s", edge_count, message);
+    else if (errors == ERROR_PRINTS + 1)
+      $display("ERROR: further errors not printed");
+  endfunction
+
+  // Instruction fields
+  function automatic int unsigned micro_ops(input logic [47:0] instr);
+    case (instr[47:46])
+      OP_FMA:   return 1;
+      OP_XFORM: return 3 * (int'(instr[12:9]) + 1);
+      default:  return 0;
+    endcase
+  endfunction
+
+  function automatic logic [47:0] fma_instr(input int ra, input int rb, input int rc, input int csel,
+                                            input bit acc_we = 1'b0, input int acc = 0);
+    logic [47:0] instr;
+    instr = '0;
+    instr[47:46] = OP_FMA;
+    instr[44:39] = 6'(ra);
+    instr[38:33] = 6'(rb);
+    instr[32:27] = 6'(rc);
+    instr[26:24] = 3'(csel);
+    instr[23] = acc_we;
+    instr[22:21] = 2'(acc);
+    return instr;
+  endfunction
+
+  function automatic logic [47:0] xform_instr(input int ra, input int rb, input int rc, input int csel,
+                                              input int steps);
+    logic [47:0] instr;
+    instr = fma_instr(ra, rb, rc, csel);
+    instr[47:46] = OP_XFORM;
+    instr[12:9] = 4'(steps - 1);
+    return instr;
+  endfunction
+
+  // Exact FP32 encoding of a positive integer below 2^24
+  function automatic logic [31:0] fp32_of_int(input int unsigned value);
+    int top;
+    logic [31:0] shifted;
+    top = 31;
+    while (top > 0 && !value[top])
+      top--;
+    shifted = value << (23 - top);
+    return {1'b0, 8'(127 + top), shifted[22:0]};
+  endfunction
+
+  function automatic logic [63:0] complex32(input logic [31:0] real_part);
+    return {32'h0000_0000, real_part};
+  endfunction
+
+  function automatic logic [DATA_BITS-1:0] every_lane(input logic [63:0] word);
+    return {LANES{word}};
+  endfunction
+
+  function automatic expect_t expect_beat(input logic [63:0] word, input logic [7:0] flags,
+                                          input logic [LANES-1:0] mask);
+    expect_t entry;
+    entry = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mask[lane]) begin
+        entry.data[64*lane +: 64] = word;
+        entry.flags[8*lane +: 8] = flags;
+      end
+    end
+    return entry;
+  endfunction
+
+  function automatic void push_expect(input expect_t entry);
+    expect_queue.push_back(entry);
+    expect_pushed++;
+  endfunction
+
+  function automatic void push_flush();
+    expect_t entry;
+    entry = '0;
+    entry.flush = 1'b1;
+    push_expect(entry);
+  endfunction
+
+  function automatic int unsigned expect_consumed();
+    return expect_pushed - expect_queue.size();
+  endfunction
+
+  // Result checker
+  function automatic void check_beat();
+    expect_t entry;
+    logic [DATA_BITS-1:0] want_data;
+    logic [FLAG_BITS-1:0] want_flags;
+
+    beats_seen++;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("result beat %0d has no expected beat", beats_seen));
+      return;
+    end
+    if (expect_queue[0].flush) begin
+      fail($sformatf("result beat %0d arrived where the program expects a core reset", beats_seen));
+      return;
+    end
+
+    entry = expect_queue.pop_front();
+    want_data = entry.data[DATA_BITS-1:0];
+    want_flags = entry.flags[FLAG_BITS-1:0];
+    beats_checked++;
+    if (result_data !== want_data || result_flags !== want_flags) begin
+      mismatches++;
+      if (mismatches <= MISMATCH_PRINTS) begin
+        $display("MISMATCH beat %0d at edge %0d", beats_seen, edge_count);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (result_data[64*lane +: 64] !== want_data[64*lane +: 64] ||
+              result_flags[8*lane +: 8] !== want_flags[8*lane +: 8])
+            $display("  lane %0d expected %h flags %h, got %h flags %h", lane,
+                     want_data[64*lane +: 64], want_flags[8*lane +: 8],
+                     result_data[64*lane +: 64], result_flags[8*lane +: 8]);
+        end
+      end
+    end
+  endfunction
+
+  // A core reset drops the expected beats that are still outstanding, up to
+  // and including the flush marker that stands for that reset.
+  function automatic void flush_expected();
+    bit found;
+    found = 1'b0;
+    while (expect_queue.size() != 0 && !found) begin
+      expect_t entry;
+      entry = expect_queue.pop_front();
+      found = entry.flush;
+    end
+    if (!found)
+      fail("core reset without a flush marker in the expected beats");
+    flushes_done++;
+  endfunction
+
+  // Edge monitor: inputs as sampled at this edge, acceptance, beat schedule
+  always @(posedge clk) begin
+    edge_count++;
+    axi_edge = next_edge_is_axi;
+    rst_n_at_edge = rst_n;
+    axi_ok_at_edge = axi_rst_n_last_axi_edge;
+
+    if (axi_edge) begin
+      axi_rst_n_at_edge = axi_rst_n;
+      axi_rst_n_last_axi_edge = axi_rst_n;
+      bready_at_edge = s_axi_bready;
+      rready_at_edge = s_axi_rready;
+      if (rst_n === 1'b0 && axi_rst_n === 1'b0)
+        checks_on = 1'b1;
+    end
+
+    // The port register drops the beat due at a reset edge, and the
+    // sequencer (one edge behind the pin) drops every micro-op it has not
+    // yet sent out. Beats due in between keep moving.
+    if (rst_n !== 1'b1) begin
+      for (int index = beat_due.size() - 1; index >= 0; index--) begin
+        if (beat_due[index] == edge_count || beat_due[index] >= edge_count + LATENCY - 1)
+          beat_due.delete(index);
+      end
+      stall_busy = 1'b0;
+    end
+
+    if (stall_busy && edge_count > stall_busy_last)
+      stall_busy = 1'b0;
+
+    issue_accepted = checks_on && issue_valid === 1'b1 && stall_seen === 1'b0 &&
+                     rst_n === 1'b1 && axi_ok_at_edge === 1'b1;
+    if (issue_accepted) begin
+      int unsigned count;
+      count = micro_ops(issue_instr);
+      issue_accept_edge = edge_count;
+      instructions_accepted++;
+      for (int k = 0; k < count; k++)
+        beat_due.push_back(edge_count + LATENCY - 1 + k);
+      if (issue_instr[47:46] == OP_XFORM) begin
+        stall_busy = 1'b1;
+        stall_busy_last = edge_count + count - 2;
+      end
+      if (measure_on && count != 0) begin
+        if (!measure_started) begin
+          measure_started = 1'b1;
+          measure_first_edge = edge_count;
+        end
+        measure_fma_per_lane += count * (issue_instr[45] ? 2 : 1);
+      end
+    end
+  end
+
+  // Output monitor: everything the slot shows after the edge just passed
+  always @(negedge clk) begin
+    if (checks_on) begin
+      bit due_now;
+      logic stall_expected;
+      logic [7:0] beat_flags;
+
+      // Issue to result latency (design review R2)
+      due_now = beat_due.size() != 0 && beat_due[0] == edge_count;
+      assert (result_valid === due_now)
+        else fail($sformatf("result_valid is %b, the issue schedule says %b", result_valid, due_now));
+      if (due_now)
+        void'(beat_due.pop_front());
+      while (beat_due.size() != 0 && beat_due[0] <= edge_count)
+        void'(beat_due.pop_front());
+
+      beat_flags = '0;
+      if (result_valid === 1'b1) begin
+        check_beat();
+        last_beat_edge = edge_count;
+        for (int lane = 0; lane < LANES; lane++)
+          beat_flags |= result_flags[8*lane +: 8];
+      end
+
+      if (rst_n_at_edge === 1'b0 && flushes_done < flush_requests)
+        flush_expected();
+
+      // Sticky flags as the register should hold them after this edge
+      flags_model_before = flags_model;
+      if (rst_n_at_edge !== 1'b1) begin
+        flags_model = '0;
+      end else begin
+        if (flags_clear_edge == edge_count)
+          flags_model &= ~flags_clear_bits;
+        flags_model |= beat_flags;
+      end
+
+      // Issue stall
+      stall_expected = rst_n_at_edge !== 1'b1 || axi_ok_at_edge !== 1'b1 ||
+                       (stall_busy && edge_count <= stall_busy_last);
+      assert (issue_stall === stall_expected)
+        else fail($sformatf("issue_stall is %b, expected %b", issue_stall, stall_expected));
+
+      // AXI4-Lite slave rules, once per axi_clk cycle
+      if (axi_edge) begin
+        if (rst_n_at_edge !== 1'b1 || axi_rst_n_at_edge !== 1'b1) begin
+          assert (s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0)
+            else fail("AXI ready high in the cycle after a reset edge");
+        end
+        assert (s_axi_awready === s_axi_wready)
+          else fail($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
+        assert (!$isunknown({s_axi_awready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+          else fail("AXI handshake output unknown");
+        if (axi_rst_n_at_edge !== 1'b1) begin
+          assert (s_axi_bvalid === 1'b0 && s_axi_rvalid === 1'b0)
+            else fail("write response or read data kept through an AXI reset");
+        end else begin
+          if (bvalid_last === 1'b1 && bready_at_edge !== 1'b1)
+            assert (s_axi_bvalid === 1'b1 && s_axi_bresp === bresp_last)
+              else fail("bvalid or bresp changed before bready");
+          if (rvalid_last === 1'b1 && rready_at_edge !== 1'b1)
+            assert (s_axi_rvalid === 1'b1 && s_axi_rdata === rdata_last && s_axi_rresp === rresp_last)
+              else fail("rvalid, rdata or rresp changed before rready");
+        end
+        if (s_axi_bvalid === 1'b1)
+          assert (s_axi_bresp === 2'b00) else fail($sformatf("bresp %b", s_axi_bresp));
+        if (s_axi_rvalid === 1'b1)
+          assert (s_axi_rresp === 2'b00) else fail($sformatf("rresp %b", s_axi_rresp));
+        bvalid_last = s_axi_bvalid;
+        bresp_last = s_axi_bresp;
+        rvalid_last = s_axi_rvalid;
+        rdata_last = s_axi_rdata;
+        rresp_last = s_axi_rresp;
+      end
+    end
+    stall_seen = issue_stall;
+    -> cycle_start;
+  end
+
+  // Drivers
+  task automatic next_cycle();
+    @(cycle_start);
+  endtask
+
+  task automatic wait_axi_point();
+    do
+      @(cycle_start);
+    while (!axi_edge);
+  endtask
+
+  task automatic drive_load(input logic [5:0] index, input logic [LANES-1:0] mask,
+                            input logic [DATA_BITS-1:0] data);
+    load_valid = 1'b1;
+    load_index = index;
+    load_mask = mask;
+    load_data = data;
+    next_cycle();
+    load_valid = 1'b0;
+  endtask
+
+  task automatic drive_issue(input logic [47:0] instr, output int unsigned accept_edge);
+    int unsigned waited;
+    issue_valid = 1'b1;
+    issue_instr = instr;
+    waited = 0;
+    do begin
+      next_cycle();
+      waited++;
+    end while (!issue_accepted && waited < BEAT_TIMEOUT);
+    if (!issue_accepted)
+      fail($sformatf("instruction %h not accepted within %0d cycles", instr, BEAT_TIMEOUT));
+    accept_edge = issue_accept_edge;
+    issue_valid = 1'b0;
+  endtask
+
+  task automatic wait_stall_low();
+    int unsigned waited;
+    waited = 0;
+    while (issue_stall !== 1'b0 && waited < BEAT_TIMEOUT) begin
+      next_cycle();
+      waited++;
+    end
+    if (issue_stall !== 1'b0)
+      fail("issue_stall stays high");
+  endtask
+
+  // Waits until the checker has consumed the first target expected entries.
+  // The timeout restarts with every beat, so long programs are not cut short.
+  task automatic wait_expected(input int unsigned target);
+    int unsigned quiet;
+    int unsigned seen;
+    quiet = 0;
+    seen = beats_seen;
+    while (expect_consumed() < target && quiet < BEAT_TIMEOUT) begin
+      next_cycle();
+      quiet = (beats_seen == seen) ? quiet + 1 : 0;
+      seen = beats_seen;
+    end
+    if (expect_consumed() < target)
+      fail($sformatf("%0d expected beats never arrived", target - expect_consumed()));
+  endtask
+
+  task automatic wait_all_beats();
+    wait_expected(expect_pushed);
+    while (beat_due.size() != 0)
+      next_cycle();
+  endtask
+
+  // Both reset tasks return in the first cycle with the reset high, so a
+  // transfer driven next meets the first edge after the reset.
+  task automatic core_reset(input int unsigned edges, input bit flush);
+    rst_n = 1'b0;
+    if (flush)
+      flush_requests++;
+    repeat (edges)
+      next_cycle();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset(input int unsigned axi_edges);
+    if (!axi_edge)
+      next_cycle();
+    axi_rst_n = 1'b0;
+    repeat (axi_edges)
+      wait_axi_point();
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic bench_reset();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (RESET_CYCLES)
+      next_cycle();
+    rst_n = 1'b1;
+    if (!axi_edge)
+      next_cycle();
+    axi_rst_n = 1'b1;
+  endtask
+
+  // AXI4-Lite master
+  //
+  // Valids are driven right after an axi_clk edge. The slave must raise its
+  // ready exactly one axi_clk cycle after it first sees the valids with both
+  // resets high, and its response exactly one cycle after the handshake.
+  task automatic axi_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           input int unsigned response_delay, output int unsigned accept_edge,
+                           output logic [1:0] response);
+    int unsigned waited;
+    bit handshake;
+
+    wait_axi_point();
+    assert (s_axi_awready === 1'b0) else fail("awready high before awvalid");
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = addr;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_bready = response_delay == 0;
+
+    handshake = 1'b0;
+    waited = 0;
+    while (!handshake && waited < AXI_TIMEOUT) begin
+      logic ready_expected;
+      wait_axi_point();
+      waited++;
+      ready_expected = rst_n_at_edge === 1'b1 && axi_rst_n_at_edge === 1'b1;
+      assert (s_axi_awready === ready_expected && s_axi_wready === ready_expected)
+        else fail($sformatf("write to %h: awready %b wready %b, expected %b", addr,
+                            s_axi_awready, s_axi_wready, ready_expected));
+      handshake = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+    end
+    if (!handshake) begin
+      fail($sformatf("write to %h never accepted", addr));
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      response = 2'bxx;
+      accept_edge = 0;
+      return;
+    end
+
+    wait_axi_point();
+    accept_edge = edge_count;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (addr == ADDR_FLAGS && strb[0]) begin
+      flags_clear_edge = accept_edge + 1;
+      flags_clear_bits = data[7:0];
+    end
+    assert (s_axi_bvalid === 1'b1) else fail($sformatf("write to %h: bvalid late", addr));
+    assert (s_axi_awready === 1'b0 && s_axi_wready === 1'b0)
+      else fail($sformatf("write to %h: ready held past the handshake", addr));
+
+    waited = 0;
+    while (s_axi_bvalid !== 1'b1 && waited < AXI_TIMEOUT) begin
+      wait_axi_point();
+      waited++;
+    end
+    repeat (response_delay)
+      wait_axi_point();
+    s_axi_bready = 1'b1;
+    response = s_axi_bresp;
+    wait_axi_point();
+    assert (s_axi_bvalid === 1'b0) else fail($sformatf("write to %h: bvalid kept after bready", addr));
+  endtask
+
+  task automatic axi_read(input logic [7:0] addr, input int unsigned response_delay,
+                          output int unsigned accept_edge, output logic [31:0] data,
+                          output logic [1:0] response);
+    int unsigned waited;
+    bit handshake;
+    logic [7:0] flags_expected;
+
+    wait_axi_point();
+    assert (s_axi_arready === 1'b0) else fail("arready high before arvalid");
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = addr;
+    s_axi_rready = response_delay == 0;
+
+    handshake = 1'b0;
+    waited = 0;
+    while (!handshake && waited < AXI_TIMEOUT) begin
+      logic ready_expected;
+      wait_axi_point();
+      waited++;
+      ready_expected = rst_n_at_edge === 1'b1 && axi_rst_n_at_edge === 1'b1;
+      assert (s_axi_arready === ready_expected)
+        else fail($sformatf("read of %h: arready %b, expected %b", addr, s_axi_arready, ready_expected));
+      handshake = s_axi_arready === 1'b1;
+    end
+    if (!handshake) begin
+      fail($sformatf("read of %h never accepted", addr));
+      s_axi_arvalid = 1'b0;
+      data = 'x;
+      response = 2'bxx;
+      accept_edge = 0;
+      return;
+    end
+
+    wait_axi_point();
+    accept_edge = edge_count;
+    flags_expected = flags_model_before;
+    s_axi_arvalid = 1'b0;
+    assert (s_axi_rvalid === 1'b1) else fail($sformatf("read of %h: rvalid late", addr));
+    assert (s_axi_arready === 1'b0) else fail($sformatf("read of %h: arready held past the handshake", addr));
+
+    waited = 0;
+    while (s_axi_rvalid !== 1'b1 && waited < AXI_TIMEOUT) begin
+      wait_axi_point();
+      waited++;
+    end
+    repeat (response_delay)
+      wait_axi_point();
+    s_axi_rready = 1'b1;
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    wait_axi_point();
+    assert (s_axi_rvalid === 1'b0) else fail($sformatf("read of %h: rvalid kept after rready", addr));
+
+    // The bench keeps its own copy of the sticky flags from the beats it saw
+    if (addr == ADDR_FLAGS)
+      assert (data === {24'h0, flags_expected})
+        else fail($sformatf("FLAGS read %h, the beats seen give %h", data, flags_expected));
+  endtask
+
+  task automatic write_register(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    int unsigned accept_edge;
+    logic [1:0] response;
+    axi_write(addr, data, strb, 0, accept_edge, response);
+    assert (response === 2'b00) else fail($sformatf("write to %h: bresp %b", addr, response));
+  endtask
+
+  task automatic expect_register(input logic [7:0] addr, input logic [31:0] expected);
+    int unsigned accept_edge;
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(addr, 0, accept_edge, data, response);
+    assert (response === 2'b00) else fail($sformatf("read of %h: rresp %b", addr, response));
+    assert (data === expected)
+      else fail($sformatf("read of %h returned %h, expected %h", addr, data, expected));
+  endtask
+
+  // Test programs
+  logic [599:0] program_memory [PROGRAM_DEPTH];
+
+  task automatic run_program(input string name);
+    string path;
+    int file;
+    int unsigned drive_index[$];
+    int unsigned wait_target[$];
+    int unsigned records;
+    bit ended;
+
+    path = {cases_dir, "/", name, ".hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    $fclose(file);
+
+    for (int index = 0; index < PROGRAM_DEPTH; index++)
+      program_memory[index] = {KIND_UNUSED, 596'b0};
+    $readmemh(path, program_memory);
+
+    // Split the file into the driven records and the expected beats
+    ended = 1'b0;
+    records = 0;
+    for (int index = 0; index < PROGRAM_DEPTH && !ended; index++) begin
+      logic [599:0] record;
+      record = program_memory[index];
+      records++;
+      case (record[599:596])
+        KIND_EXPECT: begin
+          expect_t entry;
+          entry = '0;
+          entry.data = record[511:0];
+          entry.flags = record[575:512];
+          push_expect(entry);
+        end
+        KIND_FLUSH:
+          push_flush();
+        KIND_LOAD, KIND_ISSUE, KIND_IDLE, KIND_AXI_WRITE, KIND_AXI_READ,
+        KIND_CORE_RESET, KIND_AXI_RESET, KIND_WAIT: begin
+          drive_index.push_back(index);
+          wait_target.push_back(expect_pushed);
+        end
+        KIND_END: begin
+          drive_index.push_back(index);
+          wait_target.push_back(expect_pushed);
+          ended = 1'b1;
+        end
+        KIND_UNUSED: begin
+          fail({path, " has no END record"});
+          return;
+        end
+        default: begin
+          fail($sformatf("%s record %0d: kind %0d", path, index, record[599:596]));
+          return;
+        end
+      endcase
+    end
+    $display("PROGRAM %s: %0d records", name, records);
+
+    foreach (drive_index[position]) begin
+      logic [599:0] record;
+      record = program_memory[drive_index[position]];
+      case (record[599:596])
+        KIND_LOAD:
+          drive_load(record[525:520], record[512 +: LANES], record[DATA_BITS-1:0]);
+
+        KIND_ISSUE: begin
+          int unsigned accept_edge;
+          drive_issue(record[47:0], accept_edge);
+        end
+
+        KIND_IDLE:
+          repeat (record[31:0])
+            next_cycle();
+
+        KIND_AXI_WRITE: begin
+          int unsigned accept_edge;
+          logic [1:0] response;
+          wait_stall_low();
+          axi_write(record[7:0], record[39:8], record[43:40], 0, accept_edge, response);
+          assert (response === 2'b00) else fail($sformatf("write to %h: bresp %b", record[7:0], response));
+          repeat (3)
+            next_cycle();
+        end
+
+        KIND_AXI_READ: begin
+          int unsigned accept_edge;
+          logic [31:0] data;
+          logic [1:0] response;
+          wait_stall_low();
+          axi_read(record[7:0], 0, accept_edge, data, response);
+          assert (response === 2'b00) else fail($sformatf("read of %h: rresp %b", record[7:0], response));
+          if (data !== record[39:8]) begin
+            mismatches++;
+            $display("MISMATCH read of %h: expected %h, got %h", record[7:0], record[39:8], data);
+          end
+          repeat (3)
+            next_cycle();
+        end
+
+        KIND_CORE_RESET: begin
+          if (record[31:0] < 10)
+            fail($sformatf("CORE_RESET of %0d edges is shorter than the specification's 10", record[31:0]));
+          core_reset(record[31:0], 1'b1);
+        end
+
+        KIND_AXI_RESET:
+          axi_reset(record[31:0]);
+
+        KIND_WAIT: begin
+          wait_expected(wait_target[position]);
+          repeat (3)
+            next_cycle();
+        end
+
+        KIND_END: begin
+          wait_all_beats();
+          if (flushes_done != flush_requests)
+            fail("a core reset found no flush marker");
+          if (expect_queue.size() != 0)
+            fail($sformatf("%0d expected entries left at the end", expect_queue.size()));
+        end
+
+        default:
+          fail("driver met a record it does not drive");
+      endcase
+    end
+  endtask
+
+  // Workload throughput, per lane and cycle, from the first accepted
+  // instruction to the last result beat with the latency taken off
+  task automatic run_measured(input string name, input string figure);
+    real cycles;
+    measure_on = 1'b1;
+    measure_started = 1'b0;
+    measure_fma_per_lane = 0;
+    run_program(name);
+    measure_on = 1'b0;
+    if (!measure_started) begin
+      fail({name, ": no instruction accepted"});
+      return;
+    end
+    cycles = real'(last_beat_edge) - real'(measure_first_edge) + 2.0 - real'(LATENCY);
+    if (cycles < 1.0) begin
+      fail({name, ": no result beats to measure"});
+      return;
+    end
+    $display("FIGURE %s %0.4f", figure, real'(measure_fma_per_lane) / cycles);
+  endtask
+
+  // Directed checks
+
+  task automatic protocol_registers();
+    int unsigned write_edge;
+    int unsigned read_edge;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+
+    // Reset values and identification
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_LANE_MASK, 32'(ALL_LANES));
+    expect_register(ADDR_FLAGS, 32'h0);
+    expect_register(ADDR_ID, 32'h5646_0100 | 32'(LANES));
+    write_register(ADDR_ID, 32'h0, 4'hF);
+    expect_register(ADDR_ID, 32'h5646_0100 | 32'(LANES));
+
+    // Byte strobes
+    write_register(ADDR_CTRL, 32'hFFFF_FF0B, 4'b0001);
+    expect_register(ADDR_CTRL, 32'h0000_000B);
+    write_register(ADDR_CTRL, 32'h0000_0006, 4'b1110);
+    expect_register(ADDR_CTRL, 32'h0000_000B);
+    write_register(ADDR_CTRL, 32'h0000_0000, 4'b0000);
+    expect_register(ADDR_CTRL, 32'h0000_000B);
+    write_register(ADDR_LANE_MASK, 32'hFFFF_FF5A, 4'b0001);
+    expect_register(ADDR_LANE_MASK, 32'h0000_005A & 32'(ALL_LANES));
+    write_register(ADDR_LANE_MASK, 32'hFFFF_FF00, 4'b1110);
+    expect_register(ADDR_LANE_MASK, 32'h0000_005A & 32'(ALL_LANES));
+
+    // Unmapped addresses
+    write_register(8'h10, 32'hFFFF_FFFF, 4'hF);
+    write_register(8'hFC, 32'hFFFF_FFFF, 4'hF);
+    expect_register(8'h10, 32'h0);
+    expect_register(8'h14, 32'h0);
+    expect_register(8'hFC, 32'h0);
+    expect_register(ADDR_CTRL, 32'h0000_000B);
+    expect_register(ADDR_LANE_MASK, 32'h0000_005A & 32'(ALL_LANES));
+    expect_register(ADDR_FLAGS, 32'h0);
+
+    // Read and write of one register at one edge: the read sees the old value
+    fork
+      axi_write(ADDR_CTRL, 32'h0000_0006, 4'b0001, 0, write_edge, write_response);
+      axi_read(ADDR_CTRL, 0, read_edge, data, read_response);
+    join
+    assert (write_edge == read_edge)
+      else fail($sformatf("write accepted at edge %0d, read at %0d", write_edge, read_edge));
+    assert (data === 32'h0000_000B) else fail($sformatf("read beside a write returned %h", data));
+    assert (write_response === 2'b00 && read_response === 2'b00) else fail("response not OKAY");
+    expect_register(ADDR_CTRL, 32'h0000_0006);
+
+    // Responses held until the master takes them
+    axi_write(ADDR_CTRL, 32'h0000_0000, 4'b0001, 3, write_edge, write_response);
+    assert (write_response === 2'b00) else fail("delayed bresp not OKAY");
+    axi_read(ADDR_CTRL, 3, read_edge, data, read_response);
+    assert (data === 32'h0 && read_response === 2'b00)
+      else fail($sformatf("delayed read returned %h resp %b", data, read_response));
+  endtask
+
+  // The lane mask is sampled with the instruction: FMAs accepted at or
+  // before the edge that accepts the LANE_MASK write keep the old mask.
+  task automatic protocol_lane_mask();
+    int unsigned accept_edge[4];
+    int unsigned write_edge;
+    logic [1:0] write_response;
+
+    wait_axi_point();
+    fork
+      axi_write(ADDR_LANE_MASK, 32'(ALL_LANES), 4'hF, 0, write_edge, write_response);
+      begin
+        repeat (4)
+          next_cycle();
+        for (int index = 0; index < 4; index++)
+          drive_issue(fma_instr(6, 5, 0, 2), accept_edge[index]);
+      end
+    join
+    for (int index = 0; index < 4; index++)
+      push_expect(expect_beat(complex32(fp32_of_int(2)), 8'h00,
+                              accept_edge[index] <= write_edge ? ALL_LANES & LANES'(8'h5A) : ALL_LANES));
+    assert (accept_edge[0] < write_edge && accept_edge[3] > write_edge)
+      else fail($sformatf("mask write at edge %0d not inside the instructions at %0d to %0d",
+                          write_edge, accept_edge[0], accept_edge[3]));
+    wait_all_beats();
+  endtask
+
+  // A write of ones to FLAGS accepted at axi_clk edge w clears at clk edge
+  // w + 1. We time one flagged beat against it: an inexact beat at w + 1
+  // must stay set, an overflow beat at w must be cleared.
+  task automatic protocol_flag_clear(input int offset, input logic [7:0] clear_bits,
+                                     input logic [7:0] expected);
+    int unsigned accept_edge;
+    int unsigned write_edge;
+    int unsigned beat_edge;
+    logic [1:0] write_response;
+
+    write_register(ADDR_FLAGS, 32'hFF, 4'h1);
+    expect_register(ADDR_FLAGS, 32'h0);
+
+    // An overflow beat well before the clear, which must go
+    drive_issue(fma_instr(9, 9, 0, 2), accept_edge);
+    push_expect(expect_beat(complex32(FP32_INFINITY), FLAG_OVERFLOW | FLAG_INEXACT, ALL_LANES));
+
+    // With A the axi_clk edge just passed, the timed instruction is accepted
+    // at A + 1 (offset 1) or A + 2 (offset 0) and its beat comes 10 edges
+    // later. The write is driven after A + 6 or A + 8 and accepted four
+    // edges after that, at A + 10 or A + 12.
+    wait_axi_point();
+    if (offset == 0)
+      next_cycle();
+    issue_valid = 1'b1;
+    issue_instr = (offset == 1) ? fma_instr(8, 8, 0, 2) : fma_instr(9, 9, 0, 2);
+    next_cycle();
+    issue_valid = 1'b0;
+    if (!issue_accepted)
+      fail("timed instruction not accepted");
+    beat_edge = issue_accept_edge + LATENCY - 1;
+    if (offset == 1)
+      push_expect(expect_beat(complex32(32'h3F80_0002), FLAG_INEXACT, ALL_LANES));
+    else
+      push_expect(expect_beat(complex32(FP32_INFINITY), FLAG_OVERFLOW | FLAG_INEXACT, ALL_LANES));
+    repeat (offset == 1 ? 3 : 4)
+      next_cycle();
+    axi_write(ADDR_FLAGS, {24'h0, clear_bits}, 4'h1, 0, write_edge, write_response);
+    assert (beat_edge == write_edge + offset)
+      else fail($sformatf("flag beat at edge %0d, clear accepted at %0d: timing not as planned", beat_edge, write_edge));
+    wait_all_beats();
+    expect_register(ADDR_FLAGS, {24'h0, expected});
+  endtask
+
+  task automatic protocol_register_files();
+    // Every register 1.0, then a few with their own values
+    for (int index = 0; index < 64; index++)
+      drive_load(6'(index), ALL_LANES, every_lane(complex32(fp32_of_int(1))));
+    drive_load(6'd5, ALL_LANES, every_lane(complex32(fp32_of_int(2))));
+    drive_load(6'd7, ALL_LANES, every_lane(complex32(fp32_of_int(4))));
+    drive_load(6'd8, ALL_LANES, every_lane(complex32(FP32_ONE_PLUS_ULP)));
+    drive_load(6'd9, ALL_LANES, every_lane(complex32(FP32_TWO_POW_127)));
+  endtask
+
+  // Issue traffic during an AXI reset, and an access right after it
+  task automatic protocol_axi_reset();
+    int unsigned accept_edge;
+    int unsigned release_edge;
+    int unsigned read_edge;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    write_register(ADDR_CTRL, 32'h1, 4'h1);
+    write_register(ADDR_LANE_MASK, 32'h0F, 4'h1);
+
+    // Accepted before the reset, so it keeps mask 0x0F
+    drive_issue(fma_instr(6, 7, 0, 2), accept_edge);
+    push_expect(expect_beat(complex32(fp32_of_int(4)), 8'h00, ALL_LANES & LANES'(8'h0F)));
+
+    fork
+      begin
+        // The master may raise a valid after the first axi_clk edge with the
+        // reset high, which is two edges after axi_reset returns.
+        axi_reset(6);
+        release_edge = edge_count;
+        axi_read(ADDR_CTRL, 0, read_edge, data, response);
+        assert (read_edge == release_edge + 6)
+          else fail($sformatf("first read after the AXI reset accepted at edge %0d, expected %0d",
+                              read_edge, release_edge + 6));
+        assert (data === 32'h0) else fail($sformatf("CTRL after AXI reset %h", data));
+        expect_register(ADDR_LANE_MASK, 32'(ALL_LANES));
+      end
+      begin
+        // Driven during the reset and taken at the earliest edge allowed,
+        // with the reset values of CTRL and LANE_MASK. A load during the
+        // reset is accepted as usual.
+        repeat (2)
+          next_cycle();
+        drive_load(6'd10, ALL_LANES, every_lane(complex32(fp32_of_int(8))));
+        drive_issue(fma_instr(6, 10, 0, 2), accept_edge);
+        push_expect(expect_beat(complex32(fp32_of_int(8)), 8'h00, ALL_LANES));
+      end
+    join
+    assert (accept_edge == release_edge + 4)
+      else fail($sformatf("first instruction after the AXI reset accepted at edge %0d, expected %0d",
+                          accept_edge, release_edge + 4));
+    wait_all_beats();
+  endtask
+
+  // Core reset: AXI traffic during it, loads and instructions in the first
+  // cycle after it, forwarding and accumulators cleared (design review R9, R10)
+  task automatic protocol_core_reset();
+    int unsigned accept_edge;
+    int unsigned release_edge;
+    int unsigned write_edge;
+    int unsigned read_edge;
+    int unsigned both_high_edge;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+
+    // Non-zero forwarding register, accumulator 0 and FLAGS before the reset
+    drive_issue(fma_instr(6, 7, 0, 2, 1'b1, 0), accept_edge);
+    push_expect(expect_beat(complex32(fp32_of_int(4)), 8'h00, ALL_LANES));
+    drive_issue(fma_instr(8, 8, 0, 2), accept_edge);
+    push_expect(expect_beat(complex32(32'h3F80_0002), FLAG_INEXACT, ALL_LANES));
+    wait_all_beats();
+
+    fork
+      begin
+        wait_axi_point();
+        fork
+          axi_read(ADDR_FLAGS, 0, read_edge, data, read_response);
+          axi_write(ADDR_CTRL, 32'h4, 4'h1, 0, write_edge, write_response);
+        join
+      end
+      begin
+        rst_n = 1'b0;
+        load_valid = 1'b1;
+        load_index = 6'd7;
+        load_mask = ALL_LANES;
+        load_data = every_lane(complex32(fp32_of_int(5)));
+        issue_valid = 1'b1;
+        issue_instr = fma_instr(6, 5, 0, 1);
+        repeat (12)
+          next_cycle();
+        rst_n = 1'b1;
+        load_index = 6'd5;
+        load_data = every_lane(complex32(fp32_of_int(3)));
+        next_cycle();
+        release_edge = edge_count;
+        load_valid = 1'b0;
+
+        // m = r + 1 reads the old r5 with the forwarding register at +0
+        drive_issue(fma_instr(6, 5, 0, 1), accept_edge);
+        assert (accept_edge == release_edge + 1)
+          else fail($sformatf("first instruction after the core reset at edge %0d, expected %0d",
+                              accept_edge, release_edge + 1));
+        push_expect(expect_beat(complex32(fp32_of_int(2)), 8'h00, ALL_LANES));
+        // m = r + 2 reads the new r5, accumulator 0 is +0
+        drive_issue(fma_instr(6, 5, 0, 4), accept_edge);
+        push_expect(expect_beat(complex32(fp32_of_int(3)), 8'h00, ALL_LANES));
+        // r7 kept 4.0: the load during the reset was refused
+        drive_issue(fma_instr(6, 7, 0, 1), accept_edge);
+        push_expect(expect_beat(complex32(fp32_of_int(4)), 8'h00, ALL_LANES));
+        // Forwarded from the micro-op three edges earlier: 1 + 2
+        drive_issue(fma_instr(6, 6, 0, 1), accept_edge);
+        push_expect(expect_beat(complex32(fp32_of_int(3)), 8'h00, ALL_LANES));
+      end
+    join
+
+    // The first axi_clk edge with both resets high is the release edge or
+    // the one after it, and the accesses must be taken one cycle later.
+    both_high_edge = (release_edge % 2 == write_edge % 2) ? release_edge : release_edge + 1;
+    assert (write_edge == both_high_edge + 2 && read_edge == both_high_edge + 2)
+      else fail($sformatf("accesses after the core reset accepted at edges %0d and %0d, expected %0d",
+                          write_edge, read_edge, both_high_edge + 2));
+    assert (data === 32'h0) else fail($sformatf("FLAGS after core reset %h", data));
+    assert (write_response === 2'b00 && read_response === 2'b00) else fail("response not OKAY");
+    wait_all_beats();
+    expect_register(ADDR_CTRL, 32'h4);
+    write_register(ADDR_CTRL, 32'h0, 4'h1);
+  endtask
+
+  // Core reset in mid-XFORM: the beats before it are checked, none after it
+  task automatic protocol_xform_reset();
+    int unsigned accept_edge;
+
+    drive_issue(xform_instr(16, 32, 0, 2, 16), accept_edge);
+    for (int k = 0; k < 48; k++)
+      push_expect(expect_beat(complex32(fp32_of_int(k / 3 + 1)), 8'h00, ALL_LANES));
+    push_flush();
+    while (edge_count < accept_edge + 24)
+      next_cycle();
+    core_reset(10, 1'b1);
+    drive_issue(fma_instr(6, 5, 0, 2), accept_edge);
+    push_expect(expect_beat(complex32(fp32_of_int(3)), 8'h00, ALL_LANES));
+    wait_all_beats();
+
+    // A whole XFORM with an FMA straight behind it
+    drive_issue(xform_instr(16, 32, 0, 2, 2), accept_edge);
+    for (int k = 0; k < 6; k++)
+      push_expect(expect_beat(complex32(fp32_of_int(k / 3 + 1)), 8'h00, ALL_LANES));
+    drive_issue(fma_instr(6, 5, 0, 2), accept_edge);
+    push_expect(expect_beat(complex32(fp32_of_int(3)), 8'h00, ALL_LANES));
+    wait_all_beats();
+  endtask
+
+  task automatic run_protocol();
+    protocol_registers();
+    protocol_register_files();
+    write_register(ADDR_LANE_MASK, 32'h5A, 4'h1);
+    protocol_lane_mask();
+    protocol_flag_clear(1, 8'hFF, FLAG_INEXACT);
+    protocol_flag_clear(0, FLAG_OVERFLOW, FLAG_INEXACT);
+    protocol_axi_reset();
+    protocol_core_reset();
+    protocol_xform_reset();
+  endtask
+
+  // Watchdog
+  initial begin
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    wait (edge_count >= watchdog_cycles);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    $display("RUN test=%s: watchdog expired", test_name);
+    $display("BENCH FAIL");
+    $error("watchdog expired");
+    $finish;
+  end
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "protocol";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if (!$value$plusargs("program=%s", program_name))
+      program_name = test_name;
+
+    bench_reset();
+
+    case (test_name)
+      "protocol":
+        run_protocol();
+      "workload": begin
+        run_measured("workload_fp32", "fp32_fma_per_lane_cycle");
+        bench_reset();
+        run_measured("workload_fp16", "fp16_fma_per_lane_cycle");
+      end
+      "r1_exact", "fp32_random", "fp16_random", "backtoback", "xform", "network",
+      "collisions", "flags", "core_reset", "axi_reset":
+        run_program(program_name);
+      default:
+        fail({"unknown test ", test_name});
+    endcase
+
+    // Anything the slot still puts out now has no instruction behind it
+    repeat (2 * LATENCY)
+      next_cycle();
+
+    $display("RUN test=%s: %0d beats checked, %0d mismatches, %0d other errors, %0d instructions",
+             test_name, beats_checked, mismatches, errors, instructions_accepted);
+    if (errors == 0 && mismatches == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  end
+
+endmodule
