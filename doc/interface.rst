@@ -312,8 +312,9 @@ network.
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Reads of other addresses
-return 0 and writes to them are ignored. Bytes whose ``s_axi_wstrb`` bit is clear
+All registers are 32 bits wide at word addresses. Reads of other addresses,
+an address with either of its two low bits set among them, return 0 and writes
+to them are ignored. Unused register bits read as 0. Bytes whose ``s_axi_wstrb`` bit is clear
 are not written.
 
 .. list-table::
@@ -363,7 +364,9 @@ data are accepted at the same ``axi_clk`` edge. The register is written at that
 edge and ``s_axi_bvalid`` rises after it. ``s_axi_arready`` rises for one cycle
 after ``s_axi_arvalid`` is seen high with no read data pending; the read data
 are the register's value before the accepting edge and ``s_axi_rvalid`` rises
-after it.
+after it. A response counts as pending up to the edge at which the master
+takes it, so a stream of writes (or of reads) is accepted at most at every
+third ``axi_clk`` edge.
 
 The ready outputs come from ``axi_clk`` registers. They are low in every
 ``axi_clk`` cycle that follows an ``axi_clk`` edge at which ``rst_n`` or

@@ -676,7 +676,7 @@ def flags_program():
     program.load(4, [inf] * LANES)
     program.load(5, [0] * LANES)
     program.load(6, [snan << 32] * LANES)
-    program.load(7, [f32(Fraction(1))] * 7 + [inf])
+    program.load(7, [f32(Fraction(1))] * (LANES - 1) + [inf])
     h16 = bits16
     program.load(8, [h16(Fraction(1, 3)) << 32 | h16(Fraction(1))] * LANES)
     program.load(9, [BINARY16.infinity << 32 | h16(TWO ** -20)] * LANES)

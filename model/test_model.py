@@ -189,11 +189,11 @@ class SlotTiming(unittest.TestCase):
         self.slot.end()
         beats = [beat[0] for beat in self.slot.beats]
         self.assertEqual(beats[0], [c32(5)] * LANES)
-        self.assertEqual(beats[1], [c32((lane + 3) % 8) for lane in range(LANES)])
-        self.assertEqual(beats[2], [c32(101 * ((lane + 1) % 8)) for lane in range(LANES)])
+        self.assertEqual(beats[1], [c32((lane + 3) % LANES) for lane in range(LANES)])
+        self.assertEqual(beats[2], [c32(101 * ((lane + 1) % LANES)) for lane in range(LANES)])
 
     def test_registers(self):
-        self.assertEqual(self.slot.axi_read(ADDR_ID), 0x56460108)
+        self.assertEqual(self.slot.axi_read(ADDR_ID), 0x56460100 | LANES)
         self.slot.axi_write(ADDR_CTRL, 0xFF)
         self.assertEqual(self.slot.axi_read(ADDR_CTRL), 0xF)
         self.slot.issue(Instruction(ra=0, rb=0, rc=1, csel=0))

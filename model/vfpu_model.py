@@ -77,8 +77,10 @@ the driver's wait for issue_stall may fall on either side) with ModelError.
 checked against the model.
 """
 
+import re
 from dataclasses import dataclass
 from fractions import Fraction
+from pathlib import Path
 
 RNE = 0
 RTZ = 1
@@ -93,7 +95,17 @@ INVALID = 8
 NO_ADDEND_FP32 = 0x8000000080000000
 NO_ADDEND_FP16 = 0x8000800080008000
 
-LANES = 8
+
+def package_lanes():
+    """LANES as the RTL package sets it, so the model always matches the build."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "vfpu_pkg.sv"
+    found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", package.read_text())
+    if found is None:
+        raise RuntimeError(f"no LANES in {package}")
+    return int(found.group(1))
+
+
+LANES = package_lanes()
 MASK64 = (1 << 64) - 1
 
 

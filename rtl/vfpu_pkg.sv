@@ -1,7 +1,7 @@
 // Slot-wide sizes and encodings
 package vfpu_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   // Instruction word
   localparam logic [1:0] OP_FMA   = 2'd1;
