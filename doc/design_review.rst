@@ -27,20 +27,21 @@ passed yet.
        width in the plan's "Arithmetic" section.
      - Testbench run ``r1_exact``: every R1 case and its variants in every
        rounding mode, FP32 and FP16 (a = b = 256(1 + i), c = 2^-24), against
-       the exact reference model. Open.
+       the exact reference model. Passes (sign-off bench check at commit
+       cba8fbc).
    * - R2
      - Twelve registers between the issue pins and the result pins.
      - high
      - The top's micro-op register drives the macro read addresses directly.
      - The testbench's latency assertion, in every run: each beat exactly at
-       t + 11 + k. Open.
+       t + 11 + k. Passes in all twelve runs at cba8fbc.
    * - R3
      - r1*r2+r3 then r4*r5+r6 back to back computed r4*r2+r6, because a and c
        were not held beside b.
      - high
      - A lane register for a and c at edge 3, beside the crossbar register.
      - Testbench run ``backtoback``: distinct registers on every operand.
-       Open.
+       Passes at cba8fbc.
    * - R4
      - Lane ports on the south edge put about 630 nets into one channel with
        560 usable tracks.
@@ -56,14 +57,14 @@ passed yet.
        1 and 2.
      - Testbench run ``workload`` and the goals
        ``bench_fp32_fma_per_lane_cycle`` and
-       ``bench_fp16_fma_per_lane_cycle``. Open.
+       ``bench_fp16_fma_per_lane_cycle``. 1.0 and 2.0 at cba8fbc.
    * - R6
      - Lane area sized at 0.5 um2 a cell put the first outline near 19%
        utilization.
      - high
      - Lane outline derived from the synthesized area at 52% utilization.
-     - The floorplan check at placement, and the outline goal at RTL freeze.
-       Open.
+     - The floorplan check at placement (passes, 52.9% on the first placed
+       lane), and the outline goal at RTL freeze (open).
    * - R7
      - A 60/40 split of the lane-boundary budget gave -80 ps flat with 100 ps
        of clock offset and 20 ps of OCV, while each level passed alone.
@@ -84,7 +85,8 @@ passed yet.
      - Port valid flops take ``rst_n`` from its pin, later stages a copy
        delayed by their depth.
      - Testbench runs ``core_reset`` and ``protocol``: resets in mid-traffic
-       and a transfer in the first cycle after each reset. Open.
+       and a transfer in the first cycle after each reset. Pass at
+       cba8fbc.
    * - R10
      - During a core reset alone AXI accesses to the flags were accepted;
        during an AXI reset alone issue sampled registers at reset values.
@@ -92,7 +94,7 @@ passed yet.
      - AXI ready outputs low while the core is in reset; ``issue_stall`` high
        while the register domain is in reset.
      - Testbench runs ``axi_reset`` and ``protocol``: AXI traffic during a
-       core reset, issue traffic during an AXI reset. Open.
+       core reset, issue traffic during an AXI reset. Pass at cba8fbc.
    * - R11
      - The plan's "twice" was read as the synthesis ceiling.
      - none

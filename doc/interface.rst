@@ -6,7 +6,7 @@ load port, the result port and an AXI4-Lite slave. All of them are synchronous.
 The issue, load and result ports are on ``clk`` (1.25 ns) and the AXI4-Lite
 slave is on ``axi_clk`` (2.5 ns). Both clocks come from one PLL and their rising
 edges are aligned, so every ``axi_clk`` rising edge is also a ``clk`` rising
-edge. ``LANES`` (8 in this implementation) sets the width of the lane-sized
+edge. ``LANES`` (6 in this implementation) sets the width of the lane-sized
 ports.
 
 In this document an *edge* is a rising edge of ``clk``. A signal is *sampled at

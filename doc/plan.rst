@@ -24,7 +24,7 @@ Parameters
      - Value
      - Where
    * - ``LANES``
-     - 8 (6 to 8 allowed)
+     - 6, chosen from the first synthesis (6 to 8 allowed)
      - ``vfpu_pkg``
    * - Registers per lane
      - 64 of 64 bits, three copies

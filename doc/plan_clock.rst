@@ -35,7 +35,7 @@ strip's own buffers and for the difference between corners.
 
 The top's tree is an H-tree from the northeast corner. Its trunk runs along
 the north margin to the strip and down the 12 um channel between the lane
-columns, and it branches to the eight lane clock pins, which sit at the middle
+columns, and it branches to the six lane clock pins, which sit at the middle
 of each lane's south edge, so that every lane pin sees the same number of
 buffers and nearly the same wire. The strip's own flops hang on a branch that
 is balanced to the lanes' flops, not to their clock pins: a lane's flops lie

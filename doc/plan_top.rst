@@ -174,7 +174,7 @@ counts as pending until the edge after its handshake, so with ``bready`` (or
 edge. The address is decoded in all 8 bits, so an address with either low bit
 set reads 0 and ignores writes like any unused address. The fields of
 ``CTRL``, ``LANE_MASK`` and ``FLAGS`` all lie in byte 0, so ``s_axi_wstrb[0]``
-alone decides whether a write changes them. ``ID`` reads 0x5646_0108 with 8
+alone decides whether a write changes them. ``ID`` reads 0x5646_0106 with 6
 lanes. Read data are registered at the accepting edge from the values before
 it, ``FLAGS`` included, which is read across from the ``clk`` domain.
 
@@ -296,7 +296,7 @@ and until then their ``scan_out`` bits are tied low.
 Size
 ~~~~
 
-A first synthesis with the lanes as black boxes, at the SS corner with the
+Synthesis with the six lanes as black boxes, at the SS corner with the
 restricted cell list and a 1.25 ns clock, gave the figures below. The
 registers are those that synthesis kept. The register block loses the read
 data bits that are zero at every address, and the issue unit the per-lane
@@ -310,30 +310,30 @@ copies of ``uop_read``, which equal the top copy of the micro-op valid.
      - Cells
      - Registers
    * - ``u_load``
-     - 2,223
-     - 1,095
+     - 1,671
+     - 823
    * - ``u_xbar``
-     - 3,328
-     - 584
+     - 2,079
+     - 426
    * - ``u_collect``
-     - 1,813
-     - 594
+     - 1,379
+     - 450
    * - ``u_issue``
-     - 815
-     - 328
+     - 670
+     - 266
    * - ``u_csr``
-     - 146
-     - 34
+     - 195
+     - 55
    * - ``u_reset``
      - 21
      - 10
-   * - top itself (port buffers, tie cell, 8 lanes)
-     - 39
+   * - top itself (tie cells and the 6 lanes)
+     - 14
      -
    * - Total
-     - 8,385
-     - 2,645
+     - 6,029
+     - 2,030
 
-About 2,600 of the cells are inverters behind the plain flip-flops, which
+About 2,000 of the cells are inverters behind the plain flip-flops, which
 have only an inverted output. Paths to and from the lane pins were not timed
 in that run, since the black boxes had no timing model.

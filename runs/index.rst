@@ -1,0 +1,64 @@
+Runs
+====
+
+One line for each run that decided something. Slack is at SS in the
+functional mode. "Ideal" means before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 10 10 10 10 8 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `mul-01-cut-point <mul-01-cut-point.rst>`_
+     - 387603d
+     - synthesis, one array
+     - +268
+     - 0
+     - +54.6 ideal
+     - n/a
+     - n/a
+     - 367 um2, 3,106 cells
+   * - `synth-01-first-full-size <synth-01-first-full-size.rst>`_
+     - RTL of a69b4c1 before its last edits, 8 lanes
+     - synthesis, both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 34,550 cells, top 8,401
+   * - `synth-01-first-full-size <synth-01-first-full-size.rst>`_ (6 lanes)
+     - cba8fbc
+     - synthesis, both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 36,031 cells, top 6,029, slot 222,215
+   * - `place-01-lane-and-top <place-01-lane-and-top.rst>`_ (lane)
+     - RTL of a69b4c1 before its last edits
+     - detailed placement
+     - +33.1 ideal
+     - 0
+     - not run
+     - not run
+     - not run
+     - 172.3 x 61.3 um, 52.9%
+   * - `place-01-lane-and-top <place-01-lane-and-top.rst>`_ (top, 8 lanes)
+     - RTL of cfed006 before its last edits
+     - detailed placement
+     - -125.8 ideal
+     - -890.6
+     - not run
+     - not run
+     - not run
+     - 396.7 x 305.7 um
