@@ -1,14 +1,28 @@
-The slot is a rectangle 1.3 times as wide as it is tall. A strip about 40 um
-wide runs the full height of its west edge and holds all top-level logic. The
-lanes stand east of it in four rows of two, all in R0, with 12 um channels
+The slot is a rectangle 1.3 times as wide as it is tall. A strip 40 um wide
+runs the full height of its west edge and holds all top-level logic. The six
+lanes stand east of it in three rows of two, all in R0, with 12 um channels
 between them and a 12 um margin along the north and south edges. The east
 lanes touch the east edge of the die, so the width is the strip, two lanes and
 one channel.
 
+.. code-block:: text
+
+    N            clk, axi_clk at the north-east corner ---------->*
+    +-------+=================+-+=================+
+    | strip |> lane 0         | |> lane 1         |   north margin
+    |       |=================| |=================|
+    | port  |> lane 2         | |> lane 3         |   row channels
+    | regs  |=================| |=================|
+    | seq   |> lane 4         | |> lane 5         |
+    | xbar  |=================+-+=================+   south margin
+    +-------+-----------------------------------------+
+    W: issue, load, result, rst_n    S, under the strip: s_axi_*, axi_rst_n, scan_*
+    > lane ports on the lane's west edge
+
 The floorplan is computed by ``flow/floorplan.py`` from the synthesized
 netlist and the LEFs, and the floorplan stage sources the Tcl that it writes.
-Nothing in it is typed in by hand except the rules below, so a new synthesis
-moves every size with it.
+Only the rules in the tables below are typed in, so a new synthesis, or a new
+``LANES``, moves every size with it.
 
 Sizes
 ~~~~~
@@ -30,40 +44,49 @@ gives a die of ``40 + 2W + 12`` by ``R H + 12 (R - 1) + 24``. Holding that to
 
    W = 0.65 R \cdot H + (1.3 (12 (R - 1) + 24) - 52) / 2
 
-which for ``R = 4`` is ``W = 2.6 H + 13``. The script solves
+which for ``R = 3`` is ``W = 1.95 H + 5.2``. The script solves
 ``(W - 2.16)(H - 2.16) = A_core`` for ``H`` (the lane's core sits 1.08 um inside
 its outline on every side), rounds the core height to whole rows of 0.27 um
 and then sets the core width to the sites that the area needs. The
-utilization at the floorplan therefore comes out at 52.0% and the slot's aspect
-within a few tenths of a percent of 1.3.
+utilization at the floorplan therefore comes out at 52.0%.
 
-For example, the planning estimate of 8,800 um2 of lane core gives
-``H = 57.3`` um and ``W = 161.9`` um, and so a die of about 376 x 289 um. The
-figures of each synthesis are in the floorplan record
-(``build/lane/floorplan/floorplan.json``) and in the run records.
+The present lane netlist has 36,031 cells. With its 3,536 flops counted as
+scan flops that is 4,537 um2 of cells, 58 um2 of taps and 702 um2 of macros,
+so the core needs 10,187 um2. The lane comes out at 146.77 x 72.63 um, with
+a core of 144.61 x 70.47 um (10,191 um2).
 
-.. list-table:: Slot outline rules
+The slot then follows on the 0.192 um grid. The lane pitch is the lane plus
+12 um, rounded down to the grid, so the channels come out a little under
+12 um. The die is rounded up to the grid.
+
+.. list-table:: Slot outline with six lanes
    :header-rows: 1
 
    * - Item
      - Value
      - Note
-   * - Aspect
-     - 1.3:1, wider than tall
-     - the specification's
+   * - Die
+     - 345.41 x 265.92 um
+     - aspect 1.299
    * - Top strip
      - 39.94 um
-     - 40 um on the 0.192 um grid
-   * - Channels between lanes
-     - 11.90 um
-     - at most 12 um, on the 0.192 um grid
-   * - North and south margins
-     - 12.10 um
+     - 40 um on the grid
+   * - Lane pitch
+     - 158.59 um across, 84.48 um down
      -
+   * - Channel between the columns
+     - 11.82 um
+     - at most 12 um, the specification's
+   * - Channels between the rows
+     - 11.85 um
+     - at most 12 um, the specification's
+   * - North margin
+     - 12.10 um
+     - the south margin takes the die's rounding and is 12.24 um
    * - Lane origins
      - multiples of 0.192 um
-     - the common pitch of M4, M5, M6 and M7, so that lane pins and straps
-       land on the slot's tracks
+     - the common pitch of M4, M5, M6 and M7 tracks, so that lane pins and
+       straps land on the slot's tracks
    * - Lane utilization
      - 52% at the floorplan
      - the specification's. The placement check allows 51% to 56%, since
@@ -72,14 +95,19 @@ figures of each synthesis are in the floorplan record
 Channels
 ~~~~~~~~
 
-A channel of 11.90 um holds 330 tracks on M2 or M3 (0.036 um pitch), 248 on
-M4 or M5 (0.048 um) and 186 on M6 or M7 (0.064 um). A horizontal channel thus
-offers 764 tracks on M2, M4 and M6, and the vertical channel between the
-columns as many on M3, M5 and M7. After the router's usual 25% reserve about
-570 are usable, against about 315 signals of one lane. Each east lane takes
-its own horizontal channel from the strip, so no channel carries more than
-one lane's ports. Above a lane the top routes only vertically on M7, since the
-lane uses M1 to M6.
+A horizontal channel of 11.85 um holds, after the supply rails and straps,
+about 263 signal tracks on M2 (six of the seven tracks in each 0.27 um row
+are free of the rail), 246 on M4 (0.048 um pitch) and 160 on M6 (185 at
+0.064 um pitch, less the M6 straps). That is about 670 tracks, or 500 after
+the router's usual 25% reserve. The vertical channel between the columns
+offers as many on M3, M5 and M7 (about 330, 230 and 160).
+
+Each east lane brings about 315 signals to its west edge. Three east lanes
+share four horizontal passages to the strip (the north margin, the two row
+channels and the south margin), and the signals of one lane leave by the
+passages just above and below it. So no passage carries more than about one
+lane's worth, 315 signals against 500 tracks. Above a lane the top routes
+only vertically on M7, since the lane uses M1 to M6.
 
 Lane
 ~~~~
@@ -140,6 +168,12 @@ of its pins.
      - M5
      - ``clk``, on a track clear of the M5 straps
 
+Every lane port that switches has its own buffer next to it, so the lane's
+timing views hold the same arcs whatever the top hangs on a pin. This matters
+most for ``b_out``: the macro's read data drive only the short wire to the
+buffer, and the crossbar's wire from an east lane to the strip is driven by
+the buffer.
+
 Signal routing in the lane uses M2 to M6, with M1 inside the cells. Clock nets
 use M4 to M6.
 
@@ -159,8 +193,9 @@ short of each lane and every rail piece reaches a strap.
      - Ports
    * - West, beside each lane row
      - M4
-     - ``load_data`` and ``result_data`` and ``result_flags`` of that row's two lanes
-   * - West, middle
+     - ``load_data``, ``result_data`` and ``result_flags`` of that row's two
+       lanes
+   * - West, in the row channel nearest the middle
      - M4
      - ``issue_*``, ``load_valid``, ``load_index``, ``load_mask``,
        ``result_valid``, ``rst_n``
@@ -171,4 +206,28 @@ short of each lane and every rail piece reaches a strap.
      - M5
      - ``axi_clk`` and ``clk``
 
+With three rows the middle of the west edge lies beside the middle lane row,
+whose band is taken by that row's data words, so the shared ports move to the
+nearest row channel.
+
 Signal routing at the top uses M2 to M7. M8 and M9 carry power only.
+
+Strip and channels
+~~~~~~~~~~~~~~~~~~
+
+Every synthesized top cell stands in the strip. The floorplan puts hard
+placement blockages over the margins and the channels east of the strip, and
+the global placement stage ends with a legal placement, so the port,
+sequencer, crossbar and collection registers all land in the strip, each pulled
+towards the lane pins that it serves. The detailed placement stage then makes
+these blockages soft. Buffers that repair adds on the long nets between the
+east lanes and the strip can stand in a channel, while the cells already
+placed stay where they are, since repair sizes and buffers them in place and
+moves none.
+
+Two things go wrong without this. With soft blockages from the start, the
+legalizer moves the per-lane copies of the micro-op and load-index registers
+that the global placer left over a lane into the nearest channel (129 flops in
+an eight-lane trial). A fence around the strip does not serve either. The
+placer keeps every cell outside the fence out of the strip, port and repair
+buffers included, and with the channels blocked it finds no room for them.

@@ -78,10 +78,11 @@ and 10.5 mV. Sign-off measures the drop with 3 mW for each macro. The figures
 below are the estimate we sized the straps with, not a result.
 
 We take a lane at about 29 mW (20 mW of logic, a planning figure, and 9 mW in
-its macros) spread over 8,800 um2, which is 3.3 uW/um2, and the platform's
-wire resistance per micron of each layer (about 70, 19 and 12 ohm/um for
-minimum-width M1/M2, M5 and M6, and 12.5 ohm/um on M7), scaled to the strap
-width. A segment fed at both ends with a uniform load drops I R / 8.
+its macros) spread over its core of 10,191 um2, which is 2.85 uW/um2 or
+4.1 uA/um2 at 0.7 V, and the platform's wire resistance per micron of each
+layer (about 70, 19 and 12 ohm/um for minimum-width M1/M2, M5 and M6, and
+12.5 ohm/um on M7), scaled to the strap width. A segment fed at both ends
+with a uniform load drops I R / 8.
 
 .. list-table:: Lane drop estimate
    :header-rows: 1
@@ -91,26 +92,27 @@ width. A segment fed at both ends with a uniform load drops I R / 8.
      - Resistance
      - Drop
    * - M1 and M2 rail between M5 straps (5.4 um)
-     - 7 uA
+     - 6 uA
      - 125 ohm
      - 0.1 mV
    * - M5 strap between M6 straps (5.4 um)
-     - 0.14 mA
+     - 0.12 mA
      - 21 ohm
-     - 0.4 mV
+     - 0.3 mV
    * - M6 strap between M7 straps (10.8 um)
-     - 0.27 mA
+     - 0.24 mA
      - 14 ohm
-     - 0.5 mV
+     - 0.4 mV
 
-That is about 1 mV, 0.15% of the supply, against the lane's 1.0%. The macros
-draw four times the logic's current density, but each is fed by at least one
-M5 strap pair on a 28 um bar and adds well under a millivolt.
+That is about 0.8 mV, 0.12% of the supply, against the lane's 1.0%. The
+macros draw about six times the logic's current density, but each is fed by at
+least one M5 strap pair on a 28 um bar and adds well under a millivolt.
 
-The whole slot draws about 0.24 W (eight lanes and about 10 mW of top logic),
-or 0.34 A. With the M9 straps as the feed points, an M8 strap carries about
-2.2 mA between two M9 straps (4.5 ohm over 21.6 um, 1.2 mV) and an M7 strap
-about 1.1 mA between M8 straps (16 ohm, 2.2 mV). The top's drop is thus about
-3.5 mV, or 0.5%, against its 1.5%. Where sign-off is given the package's bump
-positions as feed points instead of the whole M9 straps, the M9 segments add
-their own drop, which is why the M9 pitch is kept at 21.6 um.
+The whole slot draws about 0.18 W (six lanes and about 10 mW of top logic),
+or 0.26 A, over a die of 345 x 266 um, which is 2.9 uA/um2. With the M9
+straps as the feed points, each M8 strap carries about 1.3 mA between two M9
+straps (4.5 ohm over 21.6 um, 0.8 mV) and each M7 strap about 0.7 mA between
+M8 straps (16 ohm, 1.3 mV). The top's drop is thus about 2 mV, or 0.3%,
+against its 1.5%. Where sign-off is given the package's bump positions as
+feed points instead of the whole M9 straps, the M9 segments add their own
+drop, which is why the M9 pitch is kept at 21.6 um.

@@ -32,13 +32,28 @@ Chains
 
 ``flow/scan_stitch.tcl`` runs between a first and a second global placement.
 It finds the clock of each scan flop by tracing its clock pin back through
-clock gates and buffers to a clock port, walks the flops of each clock in a
-serpentine over 6 um bands from the south-west corner, and cuts the walk into
-chains of equal length. Each flop's ``SI`` takes the previous flop's ``QN``
-net, and the first takes the chain's ``scan_in`` port. The driver that
-synthesis left on the chain's ``scan_out`` port (a buffer of a tie cell) is
-removed with its tie cell, and a BUFx2 from the last flop's ``QN`` takes its
-place. The second global placement then places the new links.
+clock gates and buffers to a clock port. The flops of each clock are cut into
+one stripe per chain, of equal flop counts, each stripe running away from the
+edge that holds the scan ports (the lane's west edge, the slot's south edge).
+A chain walks out along one half of its stripe and back along the other, in a
+serpentine over 6 um columns, so both of its ends lie near the ports. Each
+flop's ``SI`` takes the previous flop's ``QN`` net, and the first takes the
+chain's ``scan_in`` port. The driver that synthesis left on the chain's
+``scan_out`` port (a buffer of a tie cell) is removed with its tie cell, and a
+BUFx2 from the last flop's ``QN`` takes its place. The second global placement
+then places the new links.
+
+Ends near the ports matter in functional timing too. The kit's SDFH flops
+carry a setup and hold check on ``SI`` that does not depend on ``SE``, beside
+the ones that do, so holding ``scan_en`` at 0 leaves the path from a
+``scan_in`` port to the first flop timed, and the lane's timing view keeps it.
+With one long serpentine a lane chain could start 170 um from its port, and
+the lane's view asked up to 235 ps of setup at ``scan_in`` and gave up to
+305 ps from the clock to ``scan_out``. The top, with half the period outside
+the slot and its scan ports under the strip, missed these paths to the far
+lanes by up to 126 ps. With chains that start and end near the west edge the
+view asks 55 to 110 ps and gives 145 to 275 ps, the top meets the paths, and
+no exception is needed.
 
 .. list-table:: Chains
    :header-rows: 1

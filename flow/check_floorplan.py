@@ -110,6 +110,23 @@ def main():
                     faults.append(f"{name} lies in the keep-out of {macro}")
     notes.append(f"{len(keep_outs)} macros, {intruders} cells in their keep-outs")
 
+    # Channels between hardened blocks
+    if "channel_limit" in plan:
+        blocks = [(x, y, x + masters[master]["width"], y + masters[master]["height"])
+                  for master, x, y, _ in components.values()
+                  if masters.get(master, {}).get("class", "").startswith("BLOCK")]
+        widest = 0.0
+        for left, bottom, right, top in blocks:
+            gaps = [other[0] - right for other in blocks if other[0] >= right - 1e-6
+                    and other[1] < top and bottom < other[3]]
+            gaps += [other[1] - top for other in blocks if other[1] >= top - 1e-6
+                     and other[0] < right and left < other[2]]
+            if gaps:
+                widest = max(widest, min(gaps))
+        notes.append(f"widest channel between blocks {widest:.3f} um")
+        if widest > plan["channel_limit"] + 1e-6:
+            faults.append(f"a channel of {widest:.3f} um, over {plan['channel_limit']} um")
+
     # Ports on their planned edges and layers
     edge_of = {"west": lambda x, y: abs(x - die[0]) < 0.5, "east": lambda x, y: abs(x - die[2]) < 0.5,
                "south": lambda x, y: abs(y - die[1]) < 0.5, "north": lambda x, y: abs(y - die[3]) < 0.5}

@@ -8,9 +8,26 @@ read_constraints $::env(SDC)
 set_parasitic_model
 estimate_parasitics -placement
 
+# Channels
+# Every synthesized cell now stands legally in the strip. The channel
+# blockages turn soft, so repair can buffer the long nets across them.
+foreach blockage [[ord::get_db_block] getBlockages] { $blockage setSoft }
+
+# Port buffers
+# Every port that switches gets its own buffer, so a lane's timing view
+# does not depend on the top's load, and the macro that drives b_out sees
+# only a short wire.
+buffer_ports
+
 # scan_en is held by case analysis in functional timing, which else keeps
 # its thousands of loads on one net.
 repair_design -case_ports
+detailed_placement
+
+# Setup repair
+# Cells are sized and buffered where they stand. Repair would else move top
+# registers out of the strip into the channels.
+repair_timing -setup -skip_cell_moves
 detailed_placement
 check_placement -verbose
 

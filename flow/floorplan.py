@@ -286,10 +286,11 @@ def plan_top(args, masters):
     rows = args.lanes // LANE_COLUMNS
 
     # Lanes in rows of two east of the strip, on the common track grid so that
-    # their pins and straps land on the slot's tracks
-    channel = snap_down(CHANNEL, TOP_GRID)
-    pitch_x = snap_up(lane["width"] + channel, TOP_GRID)
-    pitch_y = snap_up(lane["height"] + channel, TOP_GRID)
+    # their pins and straps land on the slot's tracks. The pitches are rounded
+    # down, so that no channel exceeds CHANNEL.
+    pitch_x = snap_down(lane["width"] + CHANNEL, TOP_GRID)
+    pitch_y = snap_down(lane["height"] + CHANNEL, TOP_GRID)
+    channel = min(pitch_x - lane["width"], pitch_y - lane["height"])
     strip = snap_near(STRIP_WIDTH, TOP_GRID)
     margin = snap_up(EDGE_MARGIN, TOP_GRID)
     width = um(strip + (LANE_COLUMNS - 1) * pitch_x + lane["width"])
@@ -319,9 +320,13 @@ def plan_top(args, masters):
         top = die[3] - margin - row * pitch_y
         members = [p for p in ports if lane_word(p) is not None and lane_word(p) // LANE_COLUMNS == row]
         bands.append((f"lane row {row}", top - lane["height"], top, members))
+    # The shared ports take the row channel nearest the middle of the west
+    # edge. With an odd number of rows the middle lies beside a lane row,
+    # whose band is already full of that row's words.
     central = [p for p in ports if re.match(r"issue_|load_|result_|rst_n$", p) and lane_word(p) is None]
-    middle = die[3] / 2
-    bands.append(("issue and controls", middle - channel / 2 + 0.5, middle + channel / 2 - 0.5, central))
+    gaps = [die[3] - margin - row * pitch_y - lane["height"] for row in range(rows - 1)]
+    gap_top = min(gaps, key=lambda top: abs(top - channel / 2 - die[3] / 2)) if gaps else die[3] / 2 + channel / 2
+    bands.append(("issue and controls", gap_top - channel + 0.5, gap_top - 0.5, central))
     for label, low, high, members in bands:
         tracks = [snap_up(low, M4_PITCH, M4_OFFSET) + i * M4_PITCH
                   for i in range(int((high - low) / M4_PITCH))]
@@ -346,14 +351,32 @@ def plan_top(args, masters):
     if stray:
         sys.exit(f"floorplan: ports in no interface group: {stray[:8]}")
 
+    # Channel blockages
+    # Top logic stays in the strip. The blockages over the margins and the
+    # channels are hard up to legal placement and soft afterwards, so that
+    # repair may put buffers on the long nets between the east lanes and the
+    # strip there.
+    blockages = []
+    for row in range(rows + 1):
+        high = die[3] if row == 0 else placements[(row - 1) * LANE_COLUMNS]["y"]
+        low = placements[row * LANE_COLUMNS]["y"] + lane["height"] if row < rows else 0.0
+        if high - low > 0.01:
+            blockages.append([um(strip), um(low), um(die[2]), um(high)])
+    for row in range(rows):
+        bottom = placements[row * LANE_COLUMNS]["y"]
+        for column in range(LANE_COLUMNS - 1):
+            left = strip + column * pitch_x + lane["width"]
+            blockages.append([um(left), um(bottom), um(left + pitch_x - lane["width"]), um(bottom + lane["height"])])
+
     strip_area = strip * die[3]
     return {
         "level": "top", "design": "vfpu_slot", "die": [um(v) for v in die], "core": [um(v) for v in core],
         "cell_area": um(cells), "scan_flops": flops, "strip_width": um(strip), "channel": um(channel),
+        "channels": [um(pitch_x - lane["width"]), um(pitch_y - lane["height"])], "channel_limit": CHANNEL,
         "edge_margin": um(margin), "aspect": um(die[2] / die[3]),
         "strip_utilization": um(cells / strip_area),
         "macro_halo": [TOP_HALO_X, TOP_HALO_Y], "macros": placements, "pins": pins,
-        "routing_layers": ["M1", "M7"], "supply_pin_layer": "M9", "tap_distance": TAP_DISTANCE,
+        "blockages": blockages, "routing_layers": ["M1", "M7"], "supply_pin_layer": "M9", "tap_distance": TAP_DISTANCE,
         "lanes": args.lanes,
     }
 
@@ -375,6 +398,10 @@ def write_tcl(plan, folder):
         lines.append(f"place_pin -pin_name {{{pin['port']}}} -layer {pin['layer']} "
                      f"-location {{{pin['x']} {pin['y']}}} -force_to_die_boundary")
     (folder / "pins.tcl").write_text("\n".join(lines) + "\n")
+    lines = ["# Placement blockages, written by flow/floorplan.py"]
+    for box in plan.get("blockages", []):
+        lines.append(f"create_blockage -region {{{' '.join(map(str, box))}}}")
+    (folder / "blockages.tcl").write_text("\n".join(lines) + "\n")
     layers = ["M5", "M6"] if plan["level"] == "lane" else ["M5", "M6", "M7", "M8", "M9"]
     (folder / "straps.tcl").write_text(grid_settings_tcl(layers))
     (folder / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")

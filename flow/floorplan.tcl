@@ -22,6 +22,7 @@ source $plan/macros.tcl
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
+source $plan/blockages.tcl
 
 # Taps
 # Rows are cut a halo's width around each macro, so no cell sits in the

@@ -37,7 +37,7 @@ layout_stage = $(shell mkdir -p $(1)/logs) $(call stamped,$(1)/$(3).odb,$(5) $(4
 	$(call run_logged,$(1)/logs/$(3).log,env $(2) $(PNR_RUN) $(4)))
 
 .PHONY: lane-floorplan lane-global-place lane-detail-place lane-abstract lane-check ci-flow \
-	top-floorplan top-global-place top-detail-place top-check
+	top-floorplan top-global-place top-detail-place top-check lane-early top-early
 FLOW_TARGETS := lane-detail-place lane-check lane-abstract top-detail-place top-check
 
 # Lane
@@ -63,10 +63,10 @@ $(LANE_DIR)/3_detail_place.odb: $(LANE_DIR)/2_global_place.odb FORCE
 		$(LANE_DIR)/2_global_place.odb $(LANE_SDC_FILES))
 
 # Placement check
-# It needs a legal placement, since global placement still lets cells
-# overlap the keep-outs, so CI takes the lane one stage past global
-# placement. The utilization band allows for the buffers that repair adds on
-# top of the floorplan's 52%.
+# CI takes the lane one stage past global placement, to the database that
+# carries the port buffers and repair and that the abstract is written from.
+# The utilization band allows for the buffers that repair adds on top of the
+# floorplan's 52%.
 LANE_CHECK_STAGE ?= 3_detail_place
 lane-check: $(LANE_DIR)/$(LANE_CHECK_STAGE).odb
 	python3 flow/check_floorplan.py --def $(LANE_DIR)/$(LANE_CHECK_STAGE).def \
@@ -119,3 +119,18 @@ top-check: $(TOP_DIR)/3_detail_place.odb
 		--plan $(TOP_DIR)/floorplan/floorplan.json \
 		$(call LAYOUT_LEF_ARGS,$(LAYOUT_LEFS) $(ABSTRACT_DIR)/vfpu_lane.lef) \
 		--first-chain $(TOP_CHAIN) --chains 2
+
+# Early sign-off
+# Constraints and taps of each level before routing. The lane is judged on
+# its placed DEF. CI does not place the top, so the top is judged on its
+# synthesized netlist, with the lane's timing views so that paths into the
+# lanes count too. TOP_EARLY_INPUT=$(TOP_DIR)/3_detail_place.def judges the
+# placed top instead.
+EARLY_DIR := $(BUILD)/signoff-early
+TOP_EARLY_INPUT ?= $(TOP_NETLIST)
+
+lane-early: $(LANE_DIR)/$(LANE_CHECK_STAGE).odb
+	signoff run signoff/vfpu_lane.toml --early $(LANE_DIR)/$(LANE_CHECK_STAGE).def --out $(EARLY_DIR)/vfpu_lane
+
+top-early: $(TOP_NETLIST) $(ABSTRACT_VIEWS)
+	signoff run signoff/vfpu_slot.toml --early $(TOP_EARLY_INPUT) --out $(EARLY_DIR)/vfpu_slot

@@ -12,6 +12,9 @@ source flow/scan_stitch.tcl
 global_connect
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
+# Legal placement while the channel blockages are still hard
+detailed_placement
+
 check_constraints
 check_macros
 check_supplies

@@ -1,12 +1,14 @@
 # Scan chains stitched by location
 # SCAN_CHAINS lists, for each clock, how many chains its flops form and the
-# index of the first one. The flops of a clock are walked in a serpentine over
-# horizontal bands from the south-west corner and cut into chains of equal
-# length. SDFH flops have only QN, so every link inverts the data.
+# index of the first one. The flops of a clock are cut into one stripe per
+# chain, running away from the edge that holds the scan ports. Each chain
+# walks out along one half of its stripe and comes back along the other, in
+# a serpentine over 6 um columns, so that both of its ends lie near the
+# ports. SDFH flops have only QN, so every link inverts the data.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set band_height 6.0
+set band_width 6.0
 set dbu [$block getDbUnitsPerMicron]
 
 # Clock root of a net: the port reached through clock gates and buffers
@@ -77,21 +79,49 @@ foreach {clock count first} $::env(SCAN_CHAINS) {
         exit 1
     }
 
-    # Serpentine order
+    # Axes from the ports' edge
+    # along runs away from the edge, across runs beside it
+    set die [$block getDieArea]
+    set port_box [[$block findBTerm "scan_in\[$first\]"] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set distance [dict create \
+        west [expr {$port_x - [$die xMin]}] east [expr {[$die xMax] - $port_x}] \
+        south [expr {$port_y - [$die yMin]}] north [expr {[$die yMax] - $port_y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
     set keyed {}
     foreach inst $flops_of($clock) {
         lassign [$inst getLocation] x y
-        set band [expr {int($y / ($band_height * $dbu))}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $along $inst]
+        switch $edge {
+            west  { set along $x; set across $y }
+            east  { set along [expr {-$x}]; set across $y }
+            south { set along $y; set across $x }
+            north { set along [expr {-$y}]; set across $x }
+        }
+        lappend keyed [list $along $across $inst]
     }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
-    set total [llength $ordered]
+    set keyed [lsort -integer -index 1 $keyed]
+    set total [llength $keyed]
     unset flops_of($clock)
 
     for {set chain 0} {$chain < $count} {incr chain} {
         set index [expr {$first + $chain}]
-        set members [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set stripe [lrange $keyed [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+
+        # Out along the first half, back along the second
+        set half [expr {([llength $stripe] + 1) / 2}]
+        set members {}
+        foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] direction {1 -1} {
+            set walk {}
+            foreach entry $part {
+                lassign $entry along across inst
+                set column [expr {int(floor($along / ($band_width * $dbu)))}]
+                lappend walk [list [expr {$direction * $column}] [expr {$column % 2 ? -$across : $across}] $inst]
+            }
+            foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $walk]] {
+                lappend members [lindex $entry 2]
+            }
+        }
 
         # Links
         set previous [port_net "scan_in\[$index\]"]

@@ -25,3 +25,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties the scan outputs low"
+
+# Port budgets
+# Every lane port is registered on the top side, so 60% of the period lies
+# outside the lane: the top's 50% and the 10% kept between the levels for
+# clock offset and OCV.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
