@@ -52,6 +52,8 @@ PNR_LOG = -log
 # on pulses is off, so glitches and crossings are left to the sign-off
 # checks.
 EQUIV_REF = $(SYNTH) ref --threads $(THREADS)
+# $(call EQUIV_REF_REMOVE,PORTS): outputs that the netlist under test lacks
+EQUIV_REF_REMOVE = $(foreach port,$(1),--remove-port $(port))
 EQUIV_RUN = $(EQUIV) --config
 
 # $(call equiv_job,JOB,REFERENCE,NETLIST,TOP,LIBS,CLOCKS,STAGES)
