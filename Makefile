@@ -61,7 +61,7 @@ endef
 # $(call run_logged,LOG,COMMAND)
 run_logged = { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: help cells synth-lane synth-top synth equiv-lane equiv-top lint sim clean FORCE
+.PHONY: help cells synth-lane synth-top synth equiv-lane equiv-lane-placed equiv-top lint sim clean ci FORCE
 FORCE:
 
 help:
@@ -139,11 +139,11 @@ $(TOP_NETLIST): $(CELLS_TCL) FORCE
 # Equivalence of the synthesized netlists
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder under build/, with the reference one level down.
-# $(call equiv_command,DIR,TOP,FILES,NETLIST,BLACKBOXES,CLOCKS,STAGES)
+# $(call equiv_command,DIR,TOP,FILES,NETLIST,BLACKBOXES,CLOCKS,STAGES,REMOVED_OUTPUTS)
 equiv_command = rm -rf $(1) && mkdir -p $(1)/reference && \
 	$(call run_logged,$(1)/reference.log,$(EQUIV_REF) --top $(2) \
 		$(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
-		-o $(1)/reference/$(2).v $(3)) && \
+		$(call EQUIV_REF_REMOVE,$(8)) -o $(1)/reference/$(2).v $(3)) && \
 	$(call equiv_job,$(1)/job.yaml,$(1)/reference/$(2).v,$(strip $(4)),$(2),$(SYNTH_LIB_FILES),$(strip $(6)),$(strip $(7))) && \
 	cd $(1) && $(call run_logged,equiv.log,$(EQUIV_RUN) job.yaml) && tail -n 3 equiv.log
 
@@ -153,6 +153,18 @@ TOP_EQUIV := $(BUILD)/top/equiv
 equiv-lane: $(LANE_NETLIST)
 	@$(call equiv_command,$(realpath $(BUILD))/lane/equiv,vfpu_lane,$(LANE_FILES), \
 		$(realpath $(LANE_NETLIST)),,clk,$(realpath $(LANE_SYNTH))/stages)
+
+# The placed lane carries scan chains that the RTL lacks, so its scan outputs
+# are taken off a copy of the netlist and off the reference, and the job
+# holds scan_en low.
+LANE_PLACED_NETLIST := $(BUILD)/lane/3_detail_place.v
+
+equiv-lane-placed: $(BUILD)/lane/3_detail_place.odb
+	@mkdir -p $(BUILD)/lane/equiv_placed_netlist
+	python3 flow/strip_ports.py $(LANE_PLACED_NETLIST) $(BUILD)/lane/equiv_placed_netlist/vfpu_lane.v \
+		--top vfpu_lane --port scan_out
+	@$(call equiv_command,$(realpath $(BUILD))/lane/equiv_placed,vfpu_lane,$(LANE_FILES), \
+		$(realpath $(BUILD))/lane/equiv_placed_netlist/vfpu_lane.v,,clk,$(realpath $(LANE_SYNTH))/stages,scan_out)
 
 equiv-top: $(TOP_NETLIST)
 	@$(call equiv_command,$(realpath $(BUILD))/top/equiv,vfpu_slot,$(TOP_FILES), \
@@ -203,6 +215,23 @@ clean:
 # recipes take the netlists and the cell list through LANE_NETLIST,
 # TOP_NETLIST and CELLS_TCL, and the router through PNR_RUN.
 -include flow/flow.mk
+-include flow/backend.mk
 
 .PHONY: flow
 flow: $(FLOW_TARGETS)
+
+# Continuous integration
+# The reference model's self-test, the sign-off command's function checks on
+# both levels, the lane through placement with its floorplan and scan checks,
+# the placed lane netlist proved against the RTL, and the early sign-off of
+# both levels. Each sign-off run gets its own folder, since a run empties it.
+CI_SIGNOFF := $(BUILD)/signoff-ci
+
+ci:
+	python3 -m unittest model.test_model
+	signoff run signoff/vfpu_slot.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/vfpu_slot
+	signoff run signoff/vfpu_lane.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/vfpu_lane
+	$(MAKE) ci-flow
+	$(MAKE) equiv-lane-placed
+	$(MAKE) lane-early
+	$(MAKE) top-early

@@ -124,4 +124,5 @@ proc save_stage {stage} {
     global out
     write_db $out/$stage.odb
     write_def $out/$stage.def
+    write_verilog $out/$stage.v
 }
