@@ -235,3 +235,18 @@ ci:
 	$(MAKE) equiv-lane-placed
 	$(MAKE) lane-early
 	$(MAKE) top-early
+
+# Layout pictures
+# Placed cells of the lane and the slot, drawn from the DEFs of PICTURE_STAGE
+# and joined side by side for the README.
+PICTURE_STAGE ?= 3_detail_place
+PICTURE_DIR := $(BUILD)/pictures
+
+pictures:
+	@mkdir -p $(PICTURE_DIR) doc/images
+	klayout -zz -r flow/picture.py -rd layout=$(BUILD)/lane/$(PICTURE_STAGE).def \
+		-rd lefs="$(LAYOUT_LEFS)" -rd png=$(PICTURE_DIR)/vfpu_lane.png
+	klayout -zz -r flow/picture.py -rd layout=$(BUILD)/top/$(PICTURE_STAGE).def \
+		-rd lefs="$(LAYOUT_LEFS) $(BUILD)/lane/abstract/vfpu_lane.lef" -rd png=$(PICTURE_DIR)/vfpu_slot.png
+	convert \( $(PICTURE_DIR)/vfpu_slot.png -resize 480x370 \) \( $(PICTURE_DIR)/vfpu_lane.png -resize 480x370 \) \
+		-bordercolor white -border 4 -background white -gravity center +append -colors 32 PNG8:doc/images/slot_placed.png
