@@ -62,3 +62,21 @@ functional mode. "Ideal" means before the clock tree.
      - not run
      - not run
      - 396.7 x 305.7 um
+   * - `place-02-six-lanes <place-02-six-lanes.rst>`_ (lane)
+     - d547474
+     - detailed placement
+     - +61.2 ideal
+     - 0
+     - not run
+     - not run
+     - not run
+     - 146.8 x 72.6 um, 53.1%
+   * - `place-02-six-lanes <place-02-six-lanes.rst>`_ (top)
+     - d547474
+     - detailed placement
+     - +49.1 ideal
+     - 0
+     - not run
+     - not run
+     - not run
+     - 345.4 x 265.9 um
