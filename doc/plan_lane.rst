@@ -194,6 +194,19 @@ those at edge 9. ``result_valid`` is ``valid_s9``, ``result_data`` is the
 result register and ``result_flags`` the flag register. ``b_out`` is the b
 macro's read data, with no register of its own.
 
+Multiplier arrays
+~~~~~~~~~~~~~~~~~
+
+Each ``vfpu_mul24`` is an unsigned 24x24 AND array whose 24 rows are reduced to
+two carry-save rows by four levels of compressors built from XOR and AND-OR
+cells: 4:2 (24 to 12 rows), 4:2 (12 to 6), 3:2 (6 to 4) and 4:2 (4 to 2).
+In FP16 mode the cross terms are gated off, so the array holds two 12x12
+products and, with no negative rows, never carries across bit 24. Edge 5
+registers the six rows after the second level (174 live bits) and edge 6 the
+two product rows. Alone at SS one array is 3,106 cells and 367 um2, with 20
+logic levels before edge 5 and 6 after it. The cut point was chosen from four
+trial syntheses, recorded in runs/.
+
 Addend
 ~~~~~~
 
