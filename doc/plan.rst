@@ -157,3 +157,8 @@ Restricted cell list
 --------------------
 
 .. include:: plan_cells.rst
+
+Checks of our own
+-----------------
+
+.. include:: plan_checks.rst
