@@ -216,6 +216,8 @@ clean:
 # TOP_NETLIST and CELLS_TCL, and the router through PNR_RUN.
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
+-include checks/checks.mk
 
 .PHONY: flow
 flow: $(FLOW_TARGETS)
