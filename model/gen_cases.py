@@ -290,6 +290,62 @@ def exactness_templates(fmt):
     return cases
 
 
+def alignment_roles(fmt):
+    """(name, shifts, addend, b) for a = 1 + 1i, where b(s) puts one term s
+    places below the top term of the real or imaginary part.
+
+    Both sums are exact, so one bit lost or gained anywhere in the window shows
+    as a wrong value or a raised inexact flag. From p places down, the top two
+    terms first cancel to a unit or two of their last place.
+    """
+    p = fmt.precision
+    u = TWO ** (1 - p)
+    one = Fraction(1)
+    zero = raw(0)
+    low = -30 if fmt is BINARY32 else -12
+    near = range(p)
+    far = range(p, 2 * p)
+    return [
+        ('second product', near, (zero, zero), lambda s: (one, TWO ** -s)),
+        ('first product', near, (zero, zero), lambda s: (TWO ** -s, one)),
+        ('addend', near, (one, one), lambda s: (TWO ** (s - 1), TWO ** (s - 2))),
+        ('second product below a unit', far, (u - 1, -(1 + u)), lambda s: (one, TWO ** -s)),
+        ('first product below a unit', far, (1 - u, u - 1), lambda s: (TWO ** -s, one)),
+        ('addend below a unit', far, (-TWO ** low, zero),
+         lambda s: ((1 + 2 * u) * TWO ** (low + s - 1), TWO ** (low + s - 1))),
+    ]
+
+
+def cancel_cases(fmt):
+    """Products that cancel to a few units squared, as (name, a, b, c) with
+    each operand a (real, imag) pair.
+
+    A negative difference of a few units has a long run of low zeros in the
+    window, which the negation carries through. The other part's addend takes
+    off the leading bits of its own products, so that its sum is exact too.
+    """
+    u = TWO ** (1 - fmt.precision)
+    one = Fraction(1)
+    templates = [
+        ('products cancel to minus a unit squared', 1 + 2 * u, one, 1 + u, 1 + u),
+        ('products cancel to a unit squared', 1 + u, 1 + u, 1 + 2 * u, one),
+        ('products cancel to minus two units squared', 1 + 3 * u, one, 1 + u, 1 + 2 * u),
+        ('products near four cancel', 2 - 2 * u, Fraction(2), 2 - u, 2 - u),
+    ]
+    cases = []
+    for name, x1, y1, x2, y2 in templates:
+        a = (x1, x2)
+        for part, b in (('real', (y1, y2)), ('imag', (-y2, y1))):
+            if part == 'real':
+                other = a[0] * b[1] + a[1] * b[0]
+            else:
+                other = a[0] * b[0] - a[1] * b[1]
+            addend = -to_fraction(encode(other, fmt, RTZ), fmt)
+            c = (raw(0), addend) if part == 'real' else (addend, raw(0))
+            cases.append(('%s (%s)' % (name, part), a, b, c))
+    return cases
+
+
 def complex_cases(fmt):
     """Each template as a real-part case and as an imaginary-part case."""
     cases = []
@@ -339,6 +395,56 @@ def r1_exact():
                 program.fma(**registers, **sign_controls[(index + number) % 7])
                 if index % 3 == number % 3:
                     program.fma(**registers, csel=CSEL_NONE)
+
+    # The sweep keeps a and c the same in every lane and rotates b through the
+    # network, so each lane meets half of the shifts of every role.
+    program.wait()
+    program.comment('alignment sweep, b rotated across the lanes')
+    settings = [(RNE, {}), (RDN, dict(neg_p=1, neg_c=1)), (RUP, {})]
+    one = Fraction(1)
+    for fmt, fp16 in ((BINARY32, 0), (BINARY16, 1)):
+        pairs = 2 if fp16 else 1
+        program.comment('%s sweep' % ('FP16' if fp16 else 'FP32'))
+        program.load(0, [lane_word(fmt, [(one, one)] * pairs)] * LANES)
+        free = iter(range(1, 64))
+        operands = []
+        for name, shifts, addend, b_value in alignment_roles(fmt):
+            rc = next(free)
+            program.load(rc, [lane_word(fmt, [addend] * pairs)] * LANES)
+            count = len(shifts)
+            for word in range(-(-count // LANES)):
+                picked = [[shifts[(LANES * word + lane + LANES * pair) % count]
+                           for pair in range(pairs)] for lane in range(LANES)]
+                rb = next(free)
+                shown = ' '.join('/'.join(str(s) for s in lane) for lane in picked)
+                program.comment('r%d %s, shifts by lane %s' % (rb, name, shown))
+                program.load(rb, [lane_word(fmt, [b_value(s) for s in lane]) for lane in picked])
+                operands.append(dict(ra=0, rb=rb, rc=rc, fp16=fp16))
+        program.idle(2)
+        for sel, (rm, controls) in enumerate(settings):
+            program.ctrl(rm)
+            for fields in operands:
+                program.fma(**fields, net=NET_ROTATE, sel=sel, **controls)
+
+    program.comment('products that cancel, the same word in every lane')
+    for fmt, fp16 in ((BINARY32, 0), (BINARY16, 1)):
+        pairs = 2 if fp16 else 1
+        registers = {}
+        operands = []
+        for case in cancel_cases(fmt):
+            values = [lane_word(fmt, [case[operand + 1]] * pairs) for operand in range(3)]
+            for value in values:
+                if value not in registers:
+                    registers[value] = len(registers)
+                    program.load(registers[value], [value] * LANES)
+            ra, rb, rc = (registers[value] for value in values)
+            program.comment('r%d r%d r%d: %s' % (ra, rb, rc, case[0]))
+            operands.append(dict(ra=ra, rb=rb, rc=rc, fp16=fp16))
+        program.idle(2)
+        for rm, controls in settings[:2]:
+            program.ctrl(rm)
+            for fields in operands:
+                program.fma(**fields, **controls)
     return program
 
 
