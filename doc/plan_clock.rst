@@ -34,18 +34,73 @@ The 595 ps limit leaves 115 ps above the 480 ps of the two trees for the
 strip's own buffers and for the difference between corners.
 
 The top's tree is an H-tree from the northeast corner. Its trunk runs along
-the north margin to the strip and down the 12 um channel between the lane
-columns, and it branches to the six lane clock pins, which sit at the middle
-of each lane's south edge, so that every lane pin sees the same number of
-buffers and nearly the same wire. The strip's own flops hang on a branch that
-is balanced to the lanes' flops, not to their clock pins: a lane's flops lie
-its own insertion delay (about 150 ps) behind its pin, so the strip's branch
-is delayed by the same amount.
+the north margin to the 12 um channel between the lane columns and down that
+channel to the middle of the rows, and it branches to the six lane clock
+pins, which sit at the middle of each lane's south edge, so that every lane
+pin sees the same number of buffers and nearly the same wire. The strip's own
+flops hang on a branch that is balanced to the lanes' flops, not to their
+clock pins: a lane's flops lie its own insertion delay (about 150 ps) behind
+its pin, so the strip's branch is delayed by the same amount.
+
+The H-tree is laid by script, not by the tree builder. ``flow/htree.py``
+derives its geometry from the floorplan. In the middle of the rows the trunk
+splits into three legs, up and down the column channel to the channels under
+the top and bottom rows and a short one to the middle row's channel. In each
+row channel the leg splits again, west and east, to a buffer right under
+each lane's clock pin. Every lane pin sees six LVT ``BUFx16f`` buffers (the
+root beside the ``clk`` pin, three on the trunk, one for the row and one for
+the lane) at most 120 um apart, and about 490 um of wire. The buffers are
+fixed on their sites and the tree's nets are routed on M6 and M7 at twice
+their width and spacing. The middle row's leg is 85 um shorter than the
+others, so each row and lane buffer is then given the size (x6f to x16f) that
+brings its lane pins level with the latest one.
+
+The strip's trees are grown by the tree builder from each clock pin, with the
+lanes' pins taken off ``clk`` for the time, so that the branches behind the
+clock gates are balanced with the rest. The strip's flops of both clocks are
+aimed at the middle of the band between the shortest and the longest clock
+path of the lane's timing view (147 and 186 ps at SS). The difference is made
+up by LVT ``BUFx2`` delay buffers at each clock pin, ahead of the strip's
+tree. The routing stage sets their number again on a fresh estimate, because
+the estimate within the clock tree stage reads the strip's long trunk about
+50 ps slow. With the routed lane views the slot came out as below (nominal,
+without derates, extracted after routing). Figures inside the lanes come from
+their timing views, so the totals are estimates.
+
+.. list-table:: Slot clock arrivals
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+   * - ``clk`` pin to the six lane pins
+     - 231 to 237 ps
+     - 147 to 154 ps
+   * - Lane flops (view's shortest and longest path added)
+     - 378 to 423 ps
+     - 232 to 264 ps
+   * - Strip flops, ``clk`` and ``axi_clk``
+     - 374 to 394 ps
+     - 231 to 246 ps
+   * - Spread over all flops
+     - 50 ps
+     - 33 ps
 
 Inside a lane the tree is shallow, with the clock gates of the pipeline
 stages as its first level. The three macros' clock pins are hung on the
 register tree after clock tree synthesis, so that the macros are clocked with
 the flops around them and not on a tree of their own.
+
+In the routed lane the tree has one LVT buffer ahead of the clock gates and
+two or three levels behind each gate, about 170 buffers for 3,559 flops. Each
+macro gets a clock buffer of its own beside its pins. It is fed from a nearby
+ungated net of the tree, and delay buffers go in front of it until the
+macro's clock arrives within 15 ps of the flops' mean. Sign-off reads a mean
+arrival of 188 ps at SS, 136 ps at TT and 107 ps at FF, counted from the
+lane's clock port with the port's driver, and 26 ps between the earliest and
+the latest flop. On late wires at SS the latest flop is about 205 ps behind
+the clock pin, so the lane misses its 180 ps budget at that corner, while TT
+(about 145 ps) and FF are within it.
 
 Lane ports are registered inside the lane, and port budgets are shared out
 across the lane boundary as 40% of the period inside the lane, 50% inside the
