@@ -10,7 +10,9 @@ proc load_libraries {corner} {
     global platform vt_tags
     foreach tag $vt_tags {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*] 0]
+            # The kit ships two SIMPLE RVT FF files; the older one is the
+            # release that the other corners and the sign-off timing use.
+            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*]] 0]
         }
     }
     foreach lib [split [string trim $::env(EXTRA_LIBS)] " "] {

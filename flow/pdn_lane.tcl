@@ -18,8 +18,13 @@ add_pdn_connect -grid lane -layers {M5 M6}
 
 # Register file macros
 # Their supply bars run across them on M4; the lane's M5 straps cross them.
+# The lane's own M5 pitch leaves one strap pair over each 8.36 um macro, which
+# put 1.7% of drop on the macros' 3 mW through a single via stack, so the
+# macro grid adds its own M5 straps at 1.08 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 \
     -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
