@@ -70,13 +70,18 @@ passed yet.
        of clock offset and 20 ps of OCV, while each level passed alone.
      - medium
      - Lane 40%, top 50%, and 125 ps kept between them.
-     - Flat timing of the whole slot with each level's parasitics. Open.
+     - Flat timing of the whole slot with each level's parasitics. Met on
+       the first routed databases: func SS +21.6 ps setup, FF +12.3 ps hold
+       (runs/ record checks-01-first).
    * - R8
      - An ideal RVT tree gives 415 ps to the farthest lane pin plus 190 ps in
        the lane, 604 ps against 595 ps.
      - medium
      - LVT clock buffers and gates; 300 ps to the lane pin and 180 ps inside.
-     - The insertion and skew script on the routed flat design. Open.
+     - The insertion and skew script on the routed flat design: 453.6 ps and
+       49.8 ps at SS, with 246 to 253 ps to the lane pins; the lane's own
+       share, 200 to 202 ps, is over its 180 ps budget and stays open
+       (runs/ record checks-01-first).
    * - R9
      - With a registered reset, an instruction captured at the first reset
        edge is accepted and lost, and a load in the first cycle after release

@@ -80,3 +80,21 @@ functional mode. "Ideal" means before the clock tree.
      - not run
      - not run
      - 345.4 x 265.9 um
+   * - `route-01-lane <route-01-lane.rst>`_
+     - a87eb11
+     - routed, whole sign-off
+     - +34.9
+     - 0
+     - +11.2 FF
+     - 0
+     - 0
+     - 38,738 cells, 54.5%
+   * - `checks-01-first <checks-01-first.rst>`_ (flat slot)
+     - a87eb11 and the first top route
+     - routed, flat timing
+     - +21.6
+     - 0
+     - +12.3 FF
+     - n/a
+     - n/a
+     - n/a
