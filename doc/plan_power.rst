@@ -116,3 +116,9 @@ M8 straps (16 ohm, 1.3 mV). The top's drop is thus about 2 mV, or 0.3%,
 against its 1.5%. Where sign-off is given the package's bump positions as
 feed points instead of the whole M9 straps, the M9 segments add their own
 drop, which is why the M9 pitch is kept at 21.6 um.
+
+Sign-off's static analysis of the routed slot, fed over the 16 M9 pin shapes
+of each net, reads a worst drop of 1.9 mV on VDD and 2.2 mV on VSS (0.28% and
+0.31% of 0.7 V). It counts the top's own cells only, because the lanes'
+timing views carry no power, so the lanes' current through the M7 straps is
+not yet in that figure.
