@@ -252,3 +252,15 @@ pictures:
 		-rd lefs="$(LAYOUT_LEFS) $(BUILD)/lane/abstract/vfpu_lane.lef" -rd png=$(PICTURE_DIR)/vfpu_slot.png
 	convert \( $(PICTURE_DIR)/vfpu_slot.png -resize 480x370 \) \( $(PICTURE_DIR)/vfpu_lane.png -resize 480x370 \) \
 		-bordercolor white -border 4 -background white -gravity center +append -colors 32 PNG8:doc/images/slot_placed.png
+
+# Sign-off
+# Every level from its sources to GDS, then the sign-off command on the lane
+# and on the top, then the project's own checks. Misses stand in
+# signoff/pending with their figures.
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-gds lane-abstract
+	signoff run signoff/vfpu_lane.toml
+	$(MAKE) top-gds top-congestion
+	signoff run signoff/vfpu_slot.toml
+	$(MAKE) checks

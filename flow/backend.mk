@@ -74,19 +74,6 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.def FORCE
 		$(foreach gds,$(CELL_GDS),--gds $(gds)) --black-box fakeregfile_64x64 --out $@))
 
 # Routed views
-# Written one corner a session into views/, then copied over the placed
-# views in abstract/, where the top reads them.
-LANE_VIEWS_DIR := $(LANE_DIR)/views
-LANE_VIEWS := $(LANE_VIEWS_DIR)/vfpu_lane.lef \
-	$(foreach corner,$(ABSTRACT_CORNERS),$(LANE_VIEWS_DIR)/vfpu_lane_$(corner).lib)
-
-lane-views: $(LANE_VIEWS)
-	mkdir -p $(ABSTRACT_DIR) && cp $(LANE_VIEWS) $(ABSTRACT_DIR)/
-
-$(LANE_VIEWS_DIR)/vfpu_lane.lef: $(LANE_VIEWS_DIR)/vfpu_lane_SS.lib
-
-$(LANE_VIEWS_DIR)/vfpu_lane_%.lib: $(LANE_DIR)/6_final.odb FORCE
-	$(shell mkdir -p $(LANE_DIR)/logs)
-	$(call stamped,$@,$(LANE_DIR)/6_final.odb $(ABSTRACT_SDC) $(LANE_SDC_FILES) flow/views.tcl $(BACKEND_SCRIPTS), \
-		$(call run_logged,$(LANE_DIR)/logs/views_$*.log,env $(LANE_ENV) CORNER=$* VIEWS_DIR=$(LANE_VIEWS_DIR) \
-		VIEWS_SDC=$(ABSTRACT_SDC) $(PNR_RUN) flow/views.tcl))
+# flow/flow.mk writes them into abstract/, where the top reads them, from the
+# routed lane (ABSTRACT_STAGE = 6_final).
+lane-views: $(ABSTRACT_VIEWS)

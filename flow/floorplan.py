@@ -297,12 +297,18 @@ def plan_top(args, masters):
     height = um(2 * margin + (rows - 1) * pitch_y + lane["height"])
     die = [0.0, 0.0, snap_up(width, TOP_GRID), snap_up(height, TOP_GRID)]
     core = [0.0, 0.0, die[2], die[3]]
+    # Lane origins count up from the south margin, so that they stay on the
+    # grid; the lane's height is no multiple of it, and origins counted down
+    # from the north edge put every lane pin off the M4 tracks.
+    def lane_bottom(row):
+        return margin + (rows - 1 - row) * pitch_y
+
     placements = []
     for index, (name, _) in enumerate(lanes):
         row, column = divmod(index, LANE_COLUMNS)
         placements.append({"name": name, "master": "vfpu_lane", "orientation": "R0",
                            "x": um(strip + column * pitch_x),
-                           "y": um(die[3] - margin - lane["height"] - row * pitch_y),
+                           "y": um(lane_bottom(row)),
                            "width": lane["width"], "height": lane["height"], "port_pins": 0})
 
     # West edge: each lane row's load and result words beside that row, and
@@ -317,14 +323,14 @@ def plan_top(args, masters):
         return int(match.group(2)) // bits
     bands = []
     for row in range(rows):
-        top = die[3] - margin - row * pitch_y
+        top = lane_bottom(row) + lane["height"]
         members = [p for p in ports if lane_word(p) is not None and lane_word(p) // LANE_COLUMNS == row]
         bands.append((f"lane row {row}", top - lane["height"], top, members))
     # The shared ports take the row channel nearest the middle of the west
     # edge. With an odd number of rows the middle lies beside a lane row,
     # whose band is already full of that row's words.
     central = [p for p in ports if re.match(r"issue_|load_|result_|rst_n$", p) and lane_word(p) is None]
-    gaps = [die[3] - margin - row * pitch_y - lane["height"] for row in range(rows - 1)]
+    gaps = [lane_bottom(row) for row in range(rows - 1)]
     gap_top = min(gaps, key=lambda top: abs(top - channel / 2 - die[3] / 2)) if gaps else die[3] / 2 + channel / 2
     bands.append(("issue and controls", gap_top - channel + 0.5, gap_top - 0.5, central))
     for label, low, high, members in bands:

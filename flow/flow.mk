@@ -76,11 +76,13 @@ lane-check: $(LANE_DIR)/$(LANE_CHECK_STAGE).odb
 ci-flow: lane-check
 
 # Lane abstract
-# Written from the latest lane database; until the lane is routed its
-# timing views rest on placement estimates.
-ABSTRACT_STAGE ?= 3_detail_place
+# The top reads the lane's LEF and one timing view a corner from abstract/.
+# They come from the routed lane, with extracted parasitics; ABSTRACT_STAGE
+# = 3_detail_place gives placed views on estimated wires for a quick trial.
+ABSTRACT_STAGE ?= 6_final
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/vfpu_lane.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/vfpu_lane_$(corner).lib)
 ABSTRACT_SDC := flow/sdc/vfpu_lane.abstract.sdc
+ABSTRACT_SCRIPT := $(if $(filter 6_final,$(ABSTRACT_STAGE)),flow/views.tcl,flow/abstract.tcl)
 
 lane-abstract: $(ABSTRACT_VIEWS)
 
@@ -88,9 +90,9 @@ $(ABSTRACT_DIR)/vfpu_lane.lef: $(ABSTRACT_DIR)/vfpu_lane_SS.lib
 
 $(ABSTRACT_DIR)/vfpu_lane_%.lib: $(LANE_DIR)/$(ABSTRACT_STAGE).odb FORCE
 	$(shell mkdir -p $(LANE_DIR)/logs)
-	$(call stamped,$@,$(LANE_DIR)/$(ABSTRACT_STAGE).odb $(ABSTRACT_SDC) $(LANE_SDC_FILES) flow/abstract.tcl, \
+	$(call stamped,$@,$(LANE_DIR)/$(ABSTRACT_STAGE).odb $(ABSTRACT_SDC) $(LANE_SDC_FILES) $(ABSTRACT_SCRIPT) flow/corners.tcl, \
 		$(call run_logged,$(LANE_DIR)/logs/abstract_$*.log,env $(LANE_ENV) CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(ABSTRACT_SDC) \
-		$(PNR_RUN) flow/abstract.tcl))
+		VIEWS_DIR=$(ABSTRACT_DIR) VIEWS_SDC=$(ABSTRACT_SDC) $(PNR_RUN) $(ABSTRACT_SCRIPT)))
 
 # Top
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
