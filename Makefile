@@ -240,7 +240,8 @@ ci:
 
 # Layout pictures
 # Placed cells of the lane and the slot, drawn from the DEFs of PICTURE_STAGE
-# and joined side by side for the README.
+# and joined side by side for the README, and the top's routing congestion
+# map from make top-congestion.
 PICTURE_STAGE ?= 3_detail_place
 PICTURE_DIR := $(BUILD)/pictures
 
@@ -252,6 +253,7 @@ pictures:
 		-rd lefs="$(LAYOUT_LEFS) $(BUILD)/lane/abstract/vfpu_lane.lef" -rd png=$(PICTURE_DIR)/vfpu_slot.png
 	convert \( $(PICTURE_DIR)/vfpu_slot.png -resize 480x370 \) \( $(PICTURE_DIR)/vfpu_lane.png -resize 480x370 \) \
 		-bordercolor white -border 4 -background white -gravity center +append -colors 32 PNG8:doc/images/slot_placed.png
+	convert $(BUILD)/top/reports/5_route.congestion.png -resize 800x -colors 32 PNG8:doc/images/slot_congestion.png
 
 # Sign-off
 # Every level from its sources to GDS, then the sign-off command on the lane
