@@ -47,8 +47,8 @@ passed yet.
        560 usable tracks.
      - high
      - Lane ports on the west edge; each east lane has a channel of its own.
-     - Global route of the top with zero overflow and its congestion map.
-       Open.
+     - Global route of the top with zero overflow and its congestion map
+       (doc/images/slot_congestion.png, runs/ record route-02-top).
    * - R5
      - Counting from the first instruction to the last result gives
        N/(N + 11), below 1 for every N.

@@ -98,3 +98,12 @@ functional mode. "Ideal" means before the clock tree.
      - n/a
      - n/a
      - n/a
+   * - `route-02-top <route-02-top.rst>`_
+     - c84cf8e
+     - routed, GDS
+     - +93.1
+     - 0
+     - +14.5 FF
+     - 0
+     - 0
+     - 345.4 x 265.9 um, 13,700 cells
