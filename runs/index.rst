@@ -107,3 +107,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 345.4 x 265.9 um, 13,700 cells
+   * - `signoff-01-lane <signoff-01-lane.rst>`_
+     - c84cf8e
+     - SIGNOFF PASS
+     - +34.2
+     - 0
+     - +11.8 FF
+     - 0
+     - 0
+     - 38,755 cells, 54.3%

@@ -1,0 +1,15 @@
+name,figure,value
+vfpu_lane,bench_fp16_fma_per_lane_cycle,2
+vfpu_lane,bench_fp32_fma_per_lane_cycle,1
+vfpu_lane,cell_area_um2,4792.07
+vfpu_lane,core_area_um2,10190.8
+vfpu_lane,die_area_um2,10660.1
+vfpu_lane,excepted_endpoints,0
+vfpu_lane,exceptions,2
+vfpu_lane,hold_slack_ns,0.011843
+vfpu_lane,period_ns,1.25
+vfpu_lane,power_mw,33.1972
+vfpu_lane,setup_slack_ns,0.034245
+vfpu_lane,synth_cells,36028
+vfpu_lane,timed_endpoints,14988
+vfpu_lane,wire_length_um,188919
