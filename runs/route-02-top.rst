@@ -6,7 +6,7 @@ routing, fill and a GDS merged with the routed lane (``make top-gds
 top-congestion``). The whole build of both levels from the sources takes
 3 min 46 s. Figures below are from the rebuild at commit c84cf8e.
 
-The first routed attempt stopped in detailed routing (DRT-0073, 1,896 lane
+The first routed attempt stopped in detailed routing (1,896 lane
 pins with no access point). The lane origins were counted down from the north
 edge, and the lane's height (72.63 um) is no multiple of the 0.192 um grid, so
 every lane pin lay off the M4 tracks. The origins now count up from the south
