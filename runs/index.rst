@@ -116,3 +116,21 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 38,755 cells, 54.3%
+   * - `clock-01-lane-tree <clock-01-lane-tree.rst>`_
+     - a3396f3, scratch copies
+     - routed lane, three tree attempts
+     - +20.9 best
+     - 0
+     - +11.6 FF
+     - 0
+     - 0
+     - 40,558 cells with the gate resize
+   * - `signoff-02-top <signoff-02-top.rst>`_
+     - c84cf8e
+     - SIGNOFF FAIL on ir alone
+     - +140.0
+     - 0
+     - +8.1 FF
+     - 0
+     - 0
+     - 221,433 cells all levels
