@@ -52,17 +52,17 @@ them the top adds three layers that also cross the lanes:
    * - M7
      - vertical
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
      - straps that land on the lanes' M6 pins
    * - M8
      - horizontal
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
      - mesh
    * - M9
      - vertical
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
      - mesh and the slot's supply pins
 
 The vias from M6 to M7 are placed at a cut pitch of 0.078 um and those from M8
@@ -105,20 +105,19 @@ with a uniform load drops I R / 8.
      - 0.4 mV
 
 That is about 0.8 mV, 0.12% of the supply, against the lane's 1.0%. The
-macros draw about six times the logic's current density, but each is fed by at
-least one M5 strap pair on a 28 um bar and adds well under a millivolt.
+macros draw about six times the logic's current density. With only the lane's
+own M5 pitch over them, one strap pair crossed each 8.36 um macro and
+sign-off read 1.70% at a macro, so the macro grid adds its own M5 straps at
+1.08 um. Sign-off then reads 0.52% for the lane.
 
-The whole slot draws about 0.18 W (six lanes and about 10 mW of top logic),
-or 0.26 A, over a die of 345 x 266 um, which is 2.9 uA/um2. With the M9
-straps as the feed points, each M8 strap carries about 1.3 mA between two M9
-straps (4.5 ohm over 21.6 um, 0.8 mV) and each M7 strap about 0.7 mA between
-M8 straps (16 ohm, 1.3 mV). The top's drop is thus about 2 mV, or 0.3%,
-against its 1.5%. Where sign-off is given the package's bump positions as
-feed points instead of the whole M9 straps, the M9 segments add their own
-drop, which is why the M9 pitch is kept at 21.6 um.
-
-Sign-off's static analysis of the routed slot, fed over the 16 M9 pin shapes
-of each net, reads a worst drop of 1.9 mV on VDD and 2.2 mV on VSS (0.28% and
-0.31% of 0.7 V). It counts the top's own cells only, because the lanes'
-timing views carry no power, so the lanes' current through the M7 straps is
-not yet in that figure.
+The whole slot draws about 0.2 W, or 0.29 A at 0.7 V. A first estimate that
+spread this current evenly over the die gave about 2 mV at the top. That was
+far too low: each lane takes its 47 mA through the M7 straps that cross it,
+and sign-off's analysis draws it where the lane stands, not spread over the
+die. With M7 at 10.8 um and M8 and M9 at 21.6 um, sign-off read 21 mV (3.0%)
+at the lanes' centres once each lane drew the 33 mW of its own run. Halving
+the three pitches halves the resistance from the M9 pins to each lane's M6
+pins, and the drop of that grid, checked by sign-off's power and drop checks
+with the lanes' power, is 1.44% on VDD and 1.46% on VSS, just within the
+top's 1.5%. The margin is small. The M7 straps take 27% of that layer, which
+the top's signals use little (2.3% of its tracks in the global route).

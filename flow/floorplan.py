@@ -43,9 +43,9 @@ TOP_HALO_Y = 1.08
 STRAPS = {
     "M5": {"width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 0.300},
     "M6": {"width": 0.288, "spacing": 0.096, "pitch": 5.4, "offset": 0.513},
-    "M7": {"width": 0.544, "spacing": 0.384, "pitch": 10.8, "offset": 2.0},
-    "M8": {"width": 1.6, "spacing": 1.6, "pitch": 21.6, "offset": 4.0},
-    "M9": {"width": 1.6, "spacing": 1.6, "pitch": 21.6, "offset": 4.0},
+    "M7": {"width": 0.544, "spacing": 0.384, "pitch": 5.4, "offset": 2.0},
+    "M8": {"width": 1.6, "spacing": 1.6, "pitch": 10.8, "offset": 4.0},
+    "M9": {"width": 1.6, "spacing": 1.6, "pitch": 10.8, "offset": 4.0},
 }
 
 # Lane ports by interface, north to south along the west edge

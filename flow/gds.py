@@ -64,7 +64,11 @@ def main():
 
     if errors:
         sys.exit(f"error: {errors} faults, {args.out} not written")
-    merged.write(args.out)
+    # No timestamps, so that the same layout always gives the same file and
+    # a sign-off run of a block still matches its rebuilt GDS.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"wrote {args.out}: {sum(1 for _ in merged.each_cell())} cells")
 
 

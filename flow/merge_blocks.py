@@ -56,7 +56,11 @@ def main():
             target.insert(array)
         copied += 1
 
-    top.write(args.out)
+    # No timestamps, so that the same layout always gives the same file and
+    # a sign-off run of a block still matches its rebuilt GDS.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    top.write(args.out, options)
     print(f"wrote {args.out}: {args.block} from {args.block_gds}, {copied} cells copied, {renamed} renamed")
 
 
