@@ -134,3 +134,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 221,433 cells all levels
+   * - `ir-01-top-grid <ir-01-top-grid.rst>`_
+     - 7de21a1
+     - routed top, drop check
+     - +77.9
+     - 0
+     - +12.5 FF
+     - 0
+     - 0
+     - drop 1.44% of 1.5%
