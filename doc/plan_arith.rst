@@ -125,14 +125,14 @@ Window width
 
 With T2 near and a nonzero cut part of T3, the round bit must lie at or
 above L. Let D = T1 + T2, exact in the window. If D is nonzero, then
-|D| >= 2^(x-3p-1). Either u2 <= x - p - 2, and then T2 is below half the
+``|D|`` >= 2^(x-3p-1). Either u2 <= x - p - 2, and then T2 is below half the
 least value of T1, or u2 >= x - p - 1, and then D is a nonzero multiple of
 the LSB of T1 or of T2, both at least 2^(x-3p-1). A cut product satisfies
-u3 - 2p < L, so |T3| < 2^(L+2p). The sum therefore exceeds 2^(L+2p) when
+u3 - 2p < L, so ``|T3|`` < 2^(L+2p). The sum therefore exceeds 2^(L+2p) when
 x - 3p - 1 >= L + 2p + 1, that is W >= 5p + 2. Its round bit then lies p
 places below its top, at or above L. We need 122 in FP32 and 57 in FP16, and
 the layout gives 125 and 59. The same W covers the sum itself:
-|V| < 3 * 2^x, so its bits end at 2^(x+1), below the sign bit.
+``|V|`` < 3 * 2^x, so its bits end at 2^(x+1), below the sign bit.
 
 Rule 2: two terms that cancel exactly
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,7 +148,7 @@ and sign, at edge 7. At edge 8 it replaces the window sum when:
 - the magnitude is below 2^(L+50), that is bits 126 to 50 are zero.
 
 After an exact cancellation the window holds T3's part and at most one unit,
-below 2^(L+48) + 2^L. Otherwise |D| >= 2^(x-3p-1) = 2^(L+52) and it holds more
+below 2^(L+48) + 2^L. Otherwise ``|D|`` >= 2^(x-3p-1) = 2^(L+52) and it holds more
 than 2^(L+52) - 2^(L+48) - 2^L, above 2^(L+51). The two cases are therefore
 apart. The lowest term then goes through the same normalization and rounding,
 with its own exponent as anchor, so a subnormal or tiny result is handled as
