@@ -143,3 +143,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - drop 1.44% of 1.5%
+   * - `signoff-03-top <signoff-03-top.rst>`_
+     - 7de21a1
+     - SIGNOFF PASS
+     - +106.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 221,433 cells all levels

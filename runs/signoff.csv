@@ -15,15 +15,15 @@ vfpu_lane,timed_endpoints,14988
 vfpu_lane,wire_length_um,188919
 vfpu_slot,bench_fp16_fma_per_lane_cycle,2
 vfpu_slot,bench_fp32_fma_per_lane_cycle,1
-vfpu_slot,cell_area_um2,1754.08
+vfpu_slot,cell_area_um2,1934.63
 vfpu_slot,core_area_um2,91761.6
 vfpu_slot,die_area_um2,91850.9
 vfpu_slot,excepted_endpoints,0
 vfpu_slot,exceptions,2
-vfpu_slot,hold_slack_ns,0.008093
+vfpu_slot,hold_slack_ns,0.009368
 vfpu_slot,period_ns,1.25
-vfpu_slot,power_mw,203.433
-vfpu_slot,setup_slack_ns,0.139952
+vfpu_slot,power_mw,203.827
+vfpu_slot,setup_slack_ns,0.106371
 vfpu_slot,synth_cells,6023
 vfpu_slot,timed_endpoints,11244
-vfpu_slot,wire_length_um,347608
+vfpu_slot,wire_length_um,352494
