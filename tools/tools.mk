@@ -33,8 +33,10 @@ SYNTH_SDC_DIRS := /opt/signoff
 # models, which lint trusts and does not judge.
 LINT_RUN = $(SYNTH) lint --rules chip --portable --threads $(THREADS)
 LINT_TRUSTED = $(foreach model,$(1),--ours $(model))
+# Per-lane registers on their own gated clocks write separate elements of
+# one array, which Verilator takes for several drivers of the whole signal.
 VERILATOR_LINT = $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	-Wno-UNUSEDPARAM --timing
+	-Wno-UNUSEDPARAM -Wno-MULTIDRIVEN --timing
 
 # Simulation
 SIM_RUN = $(SIM) sim --threads $(THREADS)
