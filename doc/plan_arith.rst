@@ -120,6 +120,16 @@ inexact flag. With ar = 2^-63(1 + 2^-23) their difference, 2^-149, is moved up
 by 2^71 and stays positive and nonzero. The sum is 1 plus a positive amount,
 which gives 0x3F800001 in RUP and 0x3F800000 with inexact in the other modes.
 
+Two small terms that each straddle the window's end are handled by the same
+move. Take ar = br = 1 + 2^-12, so that ar*br = 1 + 2^-11 + 2^-24 lies exactly
+halfway between two FP32 values, with ai = 1.25 * 2^-63, bi = 2^-60 and
+cr = 1.5 * 2^-123. The anchor is x = 2, so L = -123, and the two small terms
+are -1.25 and +1.5 units of 2^L, each cut by the window at its own position.
+Neither is near (s = 123 and 124), so both move to shifts 54 and 55, where they
+are whole and sum to +2^-125 before the move. RNE therefore rounds up to
+0x3F801001 with inexact. Sticky bits taken from each cut term separately could
+not give the sign of this remainder.
+
 Window width
 ~~~~~~~~~~~~
 

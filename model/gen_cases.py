@@ -363,6 +363,123 @@ def negate(value, fmt):
     return -value
 
 
+def window_end_templates(fmt):
+    """Anchor and small terms that meet at the end of the window.
+
+    Returns (y1, y2, cases), each case (name, x1, x2, c) with real part
+    x1*y1 - x2*y2 + c. The anchor x1*y1 is a product of two numbers in [1, 2),
+    so the window LSB has weight 2^L with L = 2 - W. The small terms x2*y2
+    and c are 1.25 and 1.5 times 2^(L+d), with their top bits d places above
+    the window LSB. They sum to a quarter of 2^(L+d) of either sign, or to
+    zero, and only that sign may decide the rounding of an anchor that lies on
+    a midpoint or on a representable value. y1 and y2 are the same in every
+    case, so one b word serves a whole lane.
+    """
+    one = Fraction(1)
+    quarter_up = (Fraction(5, 4), Fraction(3, 2))
+    quarter_down = (Fraction(3, 2), Fraction(5, 4))
+    if fmt is BINARY32:
+        window = 125
+        y1, y2 = 1 + TWO ** -12, TWO ** -60
+        midpoint = 1 + TWO ** -12
+        offsets = range(3, -4, -1)
+        boundary_offsets = (0, -3)
+    else:
+        # the window reaches far below FP16's least subnormal, so the terms
+        # sit as low as the format lets them
+        window = 59
+        y1, y2 = 1 + TWO ** -6, TWO ** -11
+        midpoint = 1 + TWO ** -5
+        offsets = (35, 37, 39)
+        boundary_offsets = (35, 39)
+    low = 2 - window
+
+    def case(label, x1, d, product_scale, addend_scale):
+        x2 = product_scale * TWO ** (low + d) / y2
+        return (label, x1, x2, addend_scale * TWO ** (low + d))
+
+    cases = []
+    for d in offsets:
+        cases += [case('midpoint, bit %d, plus a quarter' % d, midpoint, d, *quarter_up),
+                  case('midpoint, bit %d, minus a quarter' % d, midpoint, d, *quarter_down),
+                  case('midpoint, bit %d, cancel' % d, midpoint, d, Fraction(3, 2),
+                       Fraction(3, 2))]
+    for d in boundary_offsets:
+        cases += [case('representable, bit %d, plus a quarter' % d, one, d, *quarter_up),
+                  case('representable, bit %d, minus a quarter' % d, one, d, *quarter_down)]
+    d = offsets[len(offsets) // 2]
+    cases += [case('midpoint, bit %d, addend a place higher' % d, midpoint, d, Fraction(5, 4),
+                   Fraction(5, 2)),
+              case('midpoint, bit %d, product a place higher' % d, midpoint, d, Fraction(5, 2),
+                   Fraction(5, 4))]
+    if fmt is BINARY16:
+        least = TWO ** -24
+        cases += [('midpoint, least subnormal addend over a product just below it', midpoint,
+                   (1 - TWO ** -11) * least / y2, least),
+                  ('midpoint, least subnormal addend under a product just above it', midpoint,
+                   (1 + TWO ** -10) * least / y2, least)]
+    for _, x1, x2, c in cases:
+        for value in (x1, x2, c, y1, y2):
+            exact(value, fmt)
+    return y1, y2, cases
+
+
+def window_end(program):
+    """Small terms at the window end, real and imaginary, in every mode.
+
+    Real cases go to the even slots (lane, or FP16 pair) and their imaginary
+    twins to the odd ones. A one-step XFORM runs three micro-ops on a from
+    ra + j and c from rc + j with one b, so each lane keeps its b word.
+    """
+    base = 0
+    runs = []
+    for fmt, fp16 in ((BINARY32, 0), (BINARY16, 1)):
+        y1, y2, templates = window_end_templates(fmt)
+        kinds = [[(name + ' (real)', (x1, x2), (c, c)) for name, x1, x2, c in templates],
+                 [(name + ' (imag)', (x1, x2), (negate(c, fmt), c))
+                  for name, x1, x2, c in templates]]
+        b_pairs = [(y1, y2), (negate(y2, fmt), y1)]
+        pairs = 2 if fp16 else 1
+        slots = [(lane, pair) for lane in range(LANES) for pair in range(pairs)]
+        per_xform = [3 * sum(1 for lane, pair in slots if (lane * pairs + pair) % 2 == kind)
+                     for kind in (0, 1)]
+        count = max(-(-len(kinds[kind]) // per_xform[kind]) for kind in (0, 1))
+        assert base + 1 + 6 * count <= 64
+
+        program.comment('%s small terms at the window end, b in r%d'
+                        % ('FP16' if fp16 else 'FP32', base))
+        program.load(base, [lane_word(fmt, [b_pairs[(lane * pairs + pair) % 2]
+                                            for pair in range(pairs)]) for lane in range(LANES)])
+        taken = [iter(kinds[0]), iter(kinds[1])]
+        for number in range(count):
+            ra = base + 1 + 6 * number
+            rc = ra + 3
+            grid = []
+            for j in range(3):
+                row = []
+                for lane in range(LANES):
+                    word = []
+                    for pair in range(pairs):
+                        kind = (lane * pairs + pair) % 2
+                        word.append(next(taken[kind], kinds[kind][0]))
+                    row.append(word)
+                    names = ', '.join(entry[0] for entry in word)
+                    program.comment('r%d r%d lane %d: %s' % (ra + j, rc + j, lane, names))
+                grid.append(row)
+            for j, row in enumerate(grid):
+                program.load(ra + j, [lane_word(fmt, [entry[1] for entry in word]) for word in row])
+                program.load(rc + j, [lane_word(fmt, [entry[2] for entry in word]) for word in row])
+            runs.append(dict(fp16=fp16, ra=ra, rb=base, rc=rc))
+        base += 1 + 6 * count
+
+    for rm in (RNE, RTZ, RDN, RUP):
+        program.ctrl(rm)
+        for fields in runs:
+            program.xform(1, csel=CSEL_REGISTER, **fields)
+            if rm in (RDN, RUP):
+                program.xform(1, csel=CSEL_REGISTER, neg_p=1, neg_c=1, **fields)
+
+
 def r1_exact():
     program = Program('r1_exact', 'exactness of the three-term sum in every mode')
     sign_controls = [dict(neg_p=1), dict(neg_c=1), dict(conj_b=1), dict(neg_p=1, neg_c=1),
@@ -393,7 +510,7 @@ def r1_exact():
                 registers = dict(ra=3 * index, rb=3 * index + 1, rc=3 * index + 2, fp16=fp16)
                 program.fma(**registers)
                 program.fma(**registers, **sign_controls[(index + number) % 7])
-                if index % 3 == number % 3:
+                if (index + number // 4) % 4 == number % 4:
                     program.fma(**registers, csel=CSEL_NONE)
 
     # The sweep keeps a and c the same in every lane and rotates b through the
@@ -445,6 +562,9 @@ def r1_exact():
             program.ctrl(rm)
             for fields in operands:
                 program.fma(**fields, **controls)
+
+    program.wait()
+    window_end(program)
     return program
 
 
@@ -563,7 +683,7 @@ def xform_program():
 
     program.comment('a three-row matrix times a vector, vector broadcast from lane 5')
     program.xform(4, ra=40, rb=30, csel=CSEL_NONE, acc_we=1, acc=1, net=NET_BROADCAST, sel=5)
-    program.comment('transpose walk with skewed rotation')
+    program.comment('column walk of a skewed matrix whose rows wrap past r63')
     program.xform(8, ra=0, rb=60, csel=CSEL_NONE, net=NET_SKEW, sel=3)
     program.comment('a transform straight after another continues its chains')
     program.xform(2, ra=10, rb=12, csel=CSEL_NONE, acc_we=1, acc=2)
@@ -631,7 +751,70 @@ def network():
     program.comment('masked lanes kept their accumulator and forwarding register')
     program.fma(ra=15, rb=16, csel=4)
     program.fma(ra=17, rb=18, csel=CSEL_FORWARD)
+
+    skewed_matrix(program)
     return program
+
+
+def load_skewed(program, base, matrix):
+    """Row q into register base + q, rotated so lane (c + q) mod LANES holds X[q][c]."""
+    for q, row in enumerate(matrix):
+        words = [None] * LANES
+        for c, value in enumerate(row):
+            words[(c + q) % LANES] = value
+        program.load(base + q, words)
+
+
+def skewed_matrix(program):
+    rng = program.rng
+    one32 = lane_word(BINARY32, [(Fraction(1), Fraction(0))])
+    one16 = lane_word(BINARY16, [(Fraction(1), Fraction(0))] * 2)
+    base32 = 48
+    base16 = 56
+    column_steps = 12
+
+    program.wait()
+    program.comment('ones in r0-r35 (FP32) and r36-r47 (FP16)')
+    for index in range(48):
+        program.load(index, [one32 if index < 36 else one16] * LANES)
+    program.comment('skewed matrices, FP32 rows in r%d and FP16 rows in r%d on' % (base32, base16))
+    load_skewed(program, base32, [random_words(rng, 0, 'moderate') for _ in range(LANES)])
+    load_skewed(program, base16, [random_words(rng, 1, 'moderate') for _ in range(LANES)])
+    program.idle(2)
+
+    program.comment('columns through net 3, sel taken modulo LANES')
+    for sel in range(8):
+        program.fma(ra=0, rb=base32, csel=CSEL_NONE, net=NET_SKEW, sel=sel)
+    for sel in (0, LANES - 1):
+        program.fma(fp16=1, ra=36, rb=base16, csel=CSEL_NONE, net=NET_SKEW, sel=sel)
+    program.fma(ra=1, rb=base32, rc=2, net=NET_SKEW, sel=2, conj_b=1, neg_p=1)
+
+    program.comment('rows through net 2, rb at the row and sel the row number')
+    for q in range(LANES):
+        program.fma(ra=0, rb=base32 + q, csel=CSEL_NONE, net=NET_ROTATE, sel=q)
+    program.fma(fp16=1, ra=37, rb=base16 + 1, csel=CSEL_NONE, net=NET_ROTATE, sel=1)
+
+    program.comment('column walks of %d steps, wrapping after column LANES - 1' % column_steps)
+    program.xform(column_steps, ra=0, rb=base32, csel=CSEL_NONE, net=NET_SKEW, sel=1)
+    program.xform(column_steps, ra=0, rb=base32, csel=CSEL_NONE, net=NET_SKEW, sel=LANES - 1)
+    program.xform(4, fp16=1, ra=36, rb=base16, csel=CSEL_NONE, net=NET_SKEW, sel=LANES - 2)
+    program.xform(LANES + 1, ra=rng.randrange(64), rb=base32, rc=base16, csel=CSEL_REGISTER,
+                  acc_we=1, acc=1, net=NET_SKEW, sel=3, conj_b=1)
+
+    program.comment('row walks through net 2')
+    program.xform(LANES, ra=0, rb=base32, csel=CSEL_NONE, net=NET_ROTATE, sel=0)
+    program.xform(LANES - 2, ra=0, rb=base32 + 2, csel=CSEL_NONE, net=NET_ROTATE, sel=2)
+    program.xform(LANES, ra=0, rb=base32 + 3, csel=CSEL_NONE, net=NET_ROTATE, sel=3)
+
+    program.comment('broadcast and own lane keep their read over a transform')
+    program.xform(3, ra=0, rb=base32, csel=CSEL_NONE, net=NET_BROADCAST, sel=LANES - 1)
+    program.xform(3, ra=0, rb=base32 + 1, csel=CSEL_NONE, net=NET_OWN, sel=4)
+
+    program.comment('masked lanes still serve column reads')
+    program.mask(0x15)
+    program.fma(ra=0, rb=base32, csel=CSEL_NONE, net=NET_SKEW, sel=4)
+    program.xform(LANES + 1, ra=0, rb=base32, csel=CSEL_NONE, net=NET_SKEW, sel=0)
+    program.mask(0xFF)
 
 
 # Collisions

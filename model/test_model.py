@@ -1,12 +1,14 @@
 """Self-test of the reference model: python3 -m unittest model.test_model"""
 
+import math
 import os
+import struct
 import unittest
 from fractions import Fraction
 
 from model.vfpu_model import (
     ADDR_CTRL, ADDR_FLAGS, ADDR_ID, BINARY16, BINARY32, CSEL_FORWARD, CSEL_NONE, EXPECT,
-    INEXACT, INVALID, LANES, NET_BROADCAST, NET_ROTATE, NET_SKEW, NO_ADDEND_FP16,
+    INEXACT, INVALID, LANES, NET_BROADCAST, NET_OWN, NET_ROTATE, NET_SKEW, NO_ADDEND_FP16,
     NO_ADDEND_FP32, OP_FMA, OP_XFORM, OVERFLOW, RDN, RNE, RTZ, RUP, UNDERFLOW, Instruction,
     ModelError, Slot, cfma, encode, replay)
 
@@ -190,7 +192,7 @@ class SlotTiming(unittest.TestCase):
         beats = [beat[0] for beat in self.slot.beats]
         self.assertEqual(beats[0], [c32(5)] * LANES)
         self.assertEqual(beats[1], [c32((lane + 3) % LANES) for lane in range(LANES)])
-        self.assertEqual(beats[2], [c32(101 * ((lane + 1) % LANES)) for lane in range(LANES)])
+        self.assertEqual(beats[2], [c32(100 * lane + (lane + 1) % LANES) for lane in range(LANES)])
 
     def test_registers(self):
         self.assertEqual(self.slot.axi_read(ADDR_ID), 0x56460100 | LANES)
@@ -213,6 +215,186 @@ class SlotTiming(unittest.TestCase):
                                   acc=3, neg_p=1, neg_c=0, conj_b=1, net=3, sel=5, steps=16)
         self.assertEqual(Instruction.decode(instruction.encode()), instruction)
         self.assertEqual(Instruction(op=OP_FMA, ra=1).encode(), 1 << 46 | 1 << 39)
+
+
+def single(value):
+    """FP32 bits of an exactly representable number, through the host's float."""
+    bits, = struct.unpack('<I', struct.pack('<f', float(value)))
+    assert Fraction(struct.unpack('<f', struct.pack('<I', bits))[0]) == Fraction(value)
+    return bits
+
+
+def pair(real, imag=0):
+    return single(imag) << 32 | single(real)
+
+
+def real_part(word):
+    return Fraction(struct.unpack('<f', struct.pack('<I', word & 0xFFFFFFFF))[0])
+
+
+def round_single(value, mode):
+    """FP32 bits of a nonzero value in the normal range, rounded by mode."""
+    sign = 1 if value < 0 else 0
+    magnitude = abs(value)
+    exponent = math.floor(math.log2(magnitude))
+    while TWO ** exponent > magnitude:
+        exponent -= 1
+    while TWO ** (exponent + 1) <= magnitude:
+        exponent += 1
+    scaled = magnitude / TWO ** (exponent - 23)
+    kept = math.floor(scaled)
+    rest = scaled - kept
+    if rest:
+        half = Fraction(1, 2)
+        if mode == RNE:
+            up = rest > half or (rest == half and kept % 2 == 1)
+        else:
+            up = (mode == RUP and sign == 0) or (mode == RDN and sign == 1)
+        kept += int(up)
+    if kept == 1 << 24:
+        kept >>= 1
+        exponent += 1
+    return sign << 31 | (exponent + 127) << 23 | (kept - (1 << 23))
+
+
+class SkewedMatrix(unittest.TestCase):
+    """Row q of X in register BASE + q, lane (c + q) mod LANES holding X[q][c].
+
+    Every a is 1 and there is no addend, so each result is the b that the
+    lane received (an XFORM adds up its chain's b values step by step).
+    """
+
+    BASE = 40
+
+    def setUp(self):
+        self.slot = Slot()
+        self.lanes = self.slot.lanes
+        self.matrix = [[pair(1 + 16 * q + c, q - c) for c in range(self.lanes)]
+                       for q in range(self.lanes)]
+        for index in range(self.BASE):
+            self.slot.load(index, [pair(1)] * self.lanes)
+        for q, row in enumerate(self.matrix):
+            skewed = [None] * self.lanes
+            for c, element in enumerate(row):
+                skewed[(c + q) % self.lanes] = element
+            self.slot.load(self.BASE + q, skewed)
+        self.slot.wait()
+
+    def beats(self):
+        self.slot.end()
+        return [beat[0] for beat in self.slot.beats]
+
+    def steps(self, beats, chain=0):
+        """b of each step of one chain, from the running sums."""
+        sums = [[real_part(word) for word in beat] for beat in beats[chain::3]]
+        previous = [[0] * self.lanes] + sums[:-1]
+        return [[now - before for now, before in zip(row, earlier)]
+                for row, earlier in zip(sums, previous)]
+
+    def real(self, q, c):
+        return real_part(self.matrix[q][c])
+
+    def test_column_fma(self):
+        for sel in range(8):
+            self.slot.issue(Instruction(op=OP_FMA, ra=0, rb=self.BASE, csel=CSEL_NONE,
+                                        net=NET_SKEW, sel=sel))
+        for sel, beat in enumerate(self.beats()):
+            c = sel % self.lanes
+            self.assertEqual(beat, [self.matrix[i][c] for i in range(self.lanes)])
+
+    def test_column_walk_wraps(self):
+        first = self.lanes - 2
+        count = self.lanes + 3
+        self.slot.issue(Instruction(op=OP_XFORM, steps=count, ra=0, rb=self.BASE,
+                                    csel=CSEL_NONE, net=NET_SKEW, sel=first))
+        beats = self.beats()
+        self.assertEqual(len(beats), 3 * count)
+        for chain in range(3):
+            for s, received in enumerate(self.steps(beats, chain)):
+                c = (first + s) % self.lanes
+                self.assertEqual(received, [self.real(i, c) for i in range(self.lanes)])
+
+    def test_row_fma_and_walk(self):
+        for q in range(self.lanes):
+            self.slot.issue(Instruction(op=OP_FMA, ra=0, rb=self.BASE + q, csel=CSEL_NONE,
+                                        net=NET_ROTATE, sel=q))
+        self.slot.issue(Instruction(op=OP_XFORM, steps=self.lanes - 1, ra=0, rb=self.BASE + 1,
+                                    csel=CSEL_NONE, net=NET_ROTATE, sel=1))
+        beats = self.beats()
+        for q in range(self.lanes):
+            self.assertEqual(beats[q], self.matrix[q])
+        for s, received in enumerate(self.steps(beats[self.lanes:])):
+            self.assertEqual(received, [self.real(1 + s, i) for i in range(self.lanes)])
+
+    def test_broadcast_and_own_lane_in_a_walk(self):
+        self.slot.issue(Instruction(op=OP_XFORM, steps=3, ra=0, rb=self.BASE, csel=CSEL_NONE,
+                                    net=NET_BROADCAST, sel=self.lanes + 1))
+        self.slot.issue(Instruction(op=OP_XFORM, steps=3, ra=0, rb=self.BASE, csel=CSEL_NONE,
+                                    net=NET_OWN, sel=3))
+        beats = self.beats()
+        for s, received in enumerate(self.steps(beats[:9])):
+            # lane 1 of row s holds X[s][(1 - s) mod LANES]
+            self.assertEqual(received, [self.real(s, (1 - s) % self.lanes)] * self.lanes)
+        for s, received in enumerate(self.steps(beats[9:])):
+            self.assertEqual(received, [self.real(s, (i - s) % self.lanes)
+                                        for i in range(self.lanes)])
+
+    def test_interface_example(self):
+        # 6 lanes, sel 2, rb 10: at step 1 lane 5 takes lane 2, register 15, X[5][3]
+        slot = Slot(lanes=6)
+        matrix = [[pair(1 + 16 * q + c) for c in range(6)] for q in range(6)]
+        for q in range(6):
+            slot.load(10 + q, [matrix[q][(lane - q) % 6] for lane in range(6)])
+        for index in range(20, 26):
+            slot.load(index, [pair(1)] * 6)
+        slot.wait()
+        self.assertEqual(slot.registers[2][15], matrix[5][3])
+        slot.issue(Instruction(op=OP_XFORM, steps=2, ra=20, rb=10, csel=CSEL_NONE,
+                               net=NET_SKEW, sel=2))
+        slot.end()
+        beats = [beat[0] for beat in slot.beats]
+        self.assertEqual(beats[0][5], matrix[5][2])
+        self.assertEqual(real_part(beats[3][5]) - real_part(beats[0][5]), 1 + 16 * 5 + 3)
+
+
+class WindowEnd(unittest.TestCase):
+    """Two small terms that the window cuts, against an anchor on a midpoint."""
+
+    ANCHOR = 1 + TWO ** -12
+    UNIT = TWO ** -123
+
+    def check(self, product_scale, addend_scale, expected):
+        ai = product_scale * TWO ** -63
+        bi = TWO ** -60
+        cr = addend_scale * self.UNIT
+        value = self.ANCHOR * self.ANCHOR - ai * bi + cr
+        a = pair(self.ANCHOR, ai)
+        b = pair(self.ANCHOR, bi)
+        for rm in MODES:
+            with self.subTest(product=product_scale, addend=addend_scale, rm=rm):
+                self.assertEqual(round_single(value, rm), expected[rm])
+                word, flags = cfma(a, b, single(cr), fp16=False, rm=rm, ftz=False, daz=False)
+                self.assertEqual(word & 0xFFFFFFFF, expected[rm])
+                self.assertEqual(flags, INEXACT)
+                # the same sum as the imaginary part: ar*bi + ai*br + ci
+                imag_a = pair(self.ANCHOR, -ai)
+                imag_b = pair(bi, self.ANCHOR)
+                word, _ = cfma(imag_a, imag_b, single(cr) << 32, fp16=False, rm=rm, ftz=False,
+                               daz=False)
+                self.assertEqual(word >> 32, expected[rm])
+
+    def test_midpoint_plus_a_quarter(self):
+        self.assertEqual(round_single(self.ANCHOR * self.ANCHOR + self.UNIT / 4, RNE), 0x3F801001)
+        self.check(Fraction(5, 4), Fraction(3, 2),
+                   {RNE: 0x3F801001, RTZ: 0x3F801000, RDN: 0x3F801000, RUP: 0x3F801001})
+
+    def test_midpoint_minus_a_quarter(self):
+        self.check(Fraction(3, 2), Fraction(5, 4),
+                   {RNE: 0x3F801000, RTZ: 0x3F801000, RDN: 0x3F801000, RUP: 0x3F801001})
+
+    def test_small_terms_cancel(self):
+        self.check(Fraction(3, 2), Fraction(3, 2),
+                   {RNE: 0x3F801000, RTZ: 0x3F801000, RDN: 0x3F801000, RUP: 0x3F801001})
 
 
 class Programs(unittest.TestCase):

@@ -510,6 +510,7 @@ class MicroOp:
     lane_mask: int
     ra: int
     rb: int
+    rotation: int
     addend: tuple
     acc_write: int
     neg_p: int
@@ -731,7 +732,7 @@ class Slot:
             acc_write = instruction.acc if instruction.acc_we else None
         else:
             ra = (instruction.ra + k) % 64
-            rb = (instruction.rb + step) % 64
+            rb = instruction.rb if instruction.net == NET_SKEW else (instruction.rb + step) % 64
             rc = (instruction.rc + chain) % 64
             acc_base = (instruction.csel - 4 + chain) % 4
             last = step == instruction.steps - 1
@@ -749,7 +750,8 @@ class Slot:
             addend = ('accumulator', acc_base)
 
         return MicroOp(edge=edge + k, fp16=instruction.fp16, rm=ctrl & 3, ftz=ctrl >> 2 & 1,
-                       daz=ctrl >> 3 & 1, lane_mask=self.lane_mask, ra=ra, rb=rb, addend=addend,
+                       daz=ctrl >> 3 & 1, lane_mask=self.lane_mask, ra=ra, rb=rb,
+                       rotation=(instruction.sel + step) % self.lanes, addend=addend,
                        acc_write=acc_write, neg_p=instruction.neg_p, neg_c=instruction.neg_c,
                        conj_b=instruction.conj_b, net=instruction.net, sel=instruction.sel)
 
@@ -763,13 +765,17 @@ class Slot:
                              % (edge, lane, index))
         return value
 
-    def _source_lane(self, uop, lane):
-        sel = uop.sel % self.lanes
+    def _network_read(self, uop, lane):
+        """Source lane and register of lane's operand b."""
         if uop.net == NET_OWN:
-            return lane
+            return lane, uop.rb
         if uop.net == NET_BROADCAST:
-            return sel
-        return (lane + sel) % self.lanes
+            return uop.sel % self.lanes, uop.rb
+        source = (lane + uop.rotation) % self.lanes
+        if uop.net == NET_ROTATE:
+            return source, uop.rb
+        # column of a skewed matrix: source lane l holds row (l - r) mod LANES
+        return source, (uop.rb + (source - uop.rotation) % self.lanes) % 64
 
     def _execute(self, uop):
         m = uop.edge
@@ -790,8 +796,7 @@ class Slot:
                 results.append(0)
                 flags.append(0)
                 continue
-            source = self._source_lane(uop, lane)
-            b_index = (uop.rb + source) % 64 if uop.net == NET_SKEW else uop.rb
+            source, b_index = self._network_read(uop, lane)
             a = self._read_register(lane, uop.ra, m, uop.uncertain_register)
             b = self._read_register(source, b_index, m, uop.uncertain_register)
             kind = uop.addend[0]
