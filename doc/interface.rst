@@ -219,9 +219,8 @@ Instructions
      - Use the complex conjugate of b.
    * - 17:16
      - ``net``
-     - b source: 0 own lane, 1 broadcast of lane ``sel``, 2 rotation
-       (lane *i* takes lane (*i* + ``sel``) mod LANES), 3 skewed rotation
-       (as 2, and source lane *s* reads register (``rb`` + *s*) mod 64).
+     - b source: 0 own lane, 1 broadcast of lane ``sel``, 2 row of a
+       skewed matrix, 3 column of a skewed matrix (see `Network`_).
    * - 15:13
      - ``sel``
      - Lane number or rotation amount, taken modulo LANES.
@@ -245,7 +244,8 @@ operands, rounded once for each real and imaginary part.
 k = 3s + j belongs to chain j. Micro-op k has:
 
 - a from register (``ra`` + k) mod 64,
-- b from register (``rb`` + s) mod 64, through the network as ``net`` says,
+- b through the network as ``net`` says, from register (``rb`` + s) mod 64
+  for ``net`` 0 to 2 and as `Network`_ gives for ``net`` 3,
 - for s = 0, the addend that ``csel`` names, with register (``rc`` + j) mod 64
   for ``csel`` 0 and accumulator (``csel`` - 4 + j) mod 4 for ``csel`` 4 to 7;
   for s > 0, the forwarded result, which is that of micro-op k - 3 of the same
@@ -257,22 +257,89 @@ A matrix-vector product y = Mx with three rows is an ``XFORM`` whose matrix is
 stored with element M[j][s] in register ``ra`` + 3s + j and whose vector
 element x[s] is in register ``rb`` + s.
 
+Network
+-------
+
+Operand b of lane *i* is read in one source lane and carried to lane *i* by
+the network. The rotation of micro-op k = 3s + j is r = (``sel`` + s) mod
+LANES, so it is ``sel`` for an ``FMA`` and advances by one at every step of an
+``XFORM``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - ``net``
+     - Source lane of lane *i*
+     - Register read in source lane *l*
+   * - 0
+     - *i*
+     - (``rb`` + s) mod 64
+   * - 1
+     - ``sel`` mod LANES
+     - (``rb`` + s) mod 64
+   * - 2
+     - (*i* + r) mod LANES
+     - (``rb`` + s) mod 64
+   * - 3
+     - (*i* + r) mod LANES
+     - (``rb`` + ((*l* - r) mod LANES)) mod 64, the same at every step
+
+Nets 2 and 3 serve a LANES x LANES matrix X that is stored skewed: row *q* is
+in register B + *q*, rotated by *q* lanes, so lane (*c* + *q*) mod LANES holds
+X[*q*][*c*]. The DSP core rotates each row by its own number before the load
+that writes it. With ``rb`` = B + *q* and r = *q*, ``net`` 2 gives lane *i* the
+element X[*q*][*i*], so row *q* arrives in lane order. With ``rb`` = B and
+r = *c*, ``net`` 3 gives lane *i* the element X[*i*][*c*], which is column *c*
+of X, or row *c* of its transpose. Each source lane reads one register and
+every lane gets an element of the same row or column, so a whole row of either
+X or its transpose moves in one cycle.
+
+An ``XFORM`` with ``net`` 2, ``rb`` = B + *q* and ``sel`` = *q* therefore
+reads rows *q*, *q* + 1 and so on in lane order, and one with ``net`` 3,
+``rb`` = B and ``sel`` = *c* reads columns *c*, *c* + 1 and so on, wrapping to
+column 0 after column LANES - 1. For example, with 6 lanes, ``sel`` = 2 and
+``rb`` = 10, step 1 of a ``net`` 3 transform has r = 3. Lane 5 takes lane 2,
+which reads register 10 + ((2 - 3) mod 6) = 15 and holds X[5][3].
+
+A plain vector, loaded without rotation, moves through ``net`` 2 of an
+``FMA`` as a rotation by ``sel``: lane *i* takes lane (*i* + ``sel``) mod
+LANES.
+
 Issue port
 ----------
 
-An instruction is accepted at an edge where ``issue_valid`` is high,
-``issue_stall`` is low, ``rst_n`` is high, and ``axi_rst_n`` was high at the
-last ``axi_clk`` edge before this one. The slot samples the rounding mode,
-flush control and lane mask with the instruction, so each micro-op uses the
-register values that held at the edge where its instruction was accepted.
+An instruction is accepted at an edge where ``issue_valid`` is high and
+``issue_stall`` is low. The slot samples the rounding mode, flush control and
+lane mask with the instruction, so each micro-op uses the register values that
+held at the edge where its instruction was accepted.
 
-``issue_stall`` comes from a register. After an ``XFORM`` of S steps is
-accepted at edge e, it is high from edge e until edge e + 3S - 1 and the next
-instruction can be accepted at edge e + 3S, so that its first micro-op follows
-the last one of the transform with no gap. ``FMA`` and no-operation
-instructions do not raise it, so one instruction can be accepted at every edge.
-``issue_stall`` is also high in every cycle after an edge at which ``rst_n``
-was low, or at which the register domain was seen in reset.
+``issue_stall`` is high in a cycle for any of the reasons below. The first is
+logic from the ``rst_n`` pin, the others come from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reason
+     - Cycles with ``issue_stall`` high
+   * - Core reset
+     - Every cycle in which ``rst_n`` is low, and the cycle after each edge at
+       which ``rst_n`` was low.
+   * - Register reset
+     - From the cycle after the first ``axi_clk`` edge with ``axi_rst_n``
+       low to the cycle after the first ``axi_clk`` edge with it high.
+   * - Transform
+     - After an ``XFORM`` of S steps is accepted at edge e, the cycles up to
+       edge e + 3S - 1.
+
+The core therefore never sees ``issue_valid`` high and ``issue_stall`` low at
+an edge at which the slot refuses the instruction. An instruction driven at
+the first edge of a core reset is refused, and the core keeps it on the port
+until ``issue_stall`` falls. The next instruction after an ``XFORM`` is accepted
+at edge e + 3S, so its first micro-op follows the last one of the transform
+with no gap. ``FMA`` and no-operation instructions do not raise the stall, so
+one instruction can be accepted at every edge.
 
 Results
 -------
@@ -374,6 +441,16 @@ The ready outputs come from ``axi_clk`` registers. They are low in every
 the ``axi_clk`` edge before it. As AXI requires, the master holds its valid
 outputs low while ``axi_rst_n`` is low.
 
+An access whose ready output rose at the last ``axi_clk`` edge before a core
+reset is still accepted at the reset's first ``axi_clk`` edge, and completes
+with its response. A write there reaches ``CTRL`` or ``LANE_MASK``, which the
+core reset leaves alone, a clear of ``FLAGS`` has no effect because ``FLAGS``
+is being reset, and a read returns the value before that edge. The ready
+outputs can't follow ``rst_n`` within the cycle, because the port budgets
+leave no time for a path from the ``rst_n`` pin to them: 625 ps of input delay
+after a ``clk`` edge and 1,375 ps of output delay before the next ``axi_clk``
+edge, which can be 1.25 ns later.
+
 Where requests meet
 -------------------
 
@@ -401,8 +478,12 @@ Where requests meet
        latest micro-op issued more than three edges earlier, or +0 after a reset.
    * - AXI write while instructions are in flight
      - Instructions accepted at or before the accepting ``axi_clk`` edge keep
-       the old ``CTRL`` and ``LANE_MASK`` values; those accepted after it use
-       the new ones.
+       the old ``CTRL`` and ``LANE_MASK`` values for all of their micro-ops;
+       those accepted after it use the new ones. A register reset in the middle
+       of an ``XFORM`` likewise leaves its remaining micro-ops unchanged.
+   * - Instruction at the first edge of a core reset
+     - Refused, because ``issue_stall`` is high in every cycle in which
+       ``rst_n`` is low.
    * - Flag clear in the cycle a flag is set
      - A write of ones to ``FLAGS`` accepted at ``axi_clk`` edge w clears those
        bits at the ``clk`` edge w + 1. A flag raised by a beat put on the result

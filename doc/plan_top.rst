@@ -38,11 +38,12 @@ loop, so lane *i* is ``g_lane[i].u_lane``.
 Sequencer
 ~~~~~~~~~
 
-An instruction is accepted at an edge where ``issue_valid`` is high,
-``issue_stall`` is low, ``rst_n`` is high at its pin and ``axi_in_reset`` is
-low. ``axi_in_reset`` is an ``axi_clk`` register loaded with ``~axi_rst_n`` at
-every ``axi_clk`` edge, so it tells the core domain what the register domain
-saw at its last edge. At an accepting edge the issue port register takes the
+An instruction is accepted at an edge where ``issue_valid`` is high and
+``issue_stall`` is low. ``issue_stall`` is the OR of ``~rst_n`` at its pin,
+``axi_in_reset`` and the stall register, so acceptance also needs ``rst_n``
+high and ``axi_in_reset`` low. ``axi_in_reset`` is an ``axi_clk`` register
+loaded with ``~axi_rst_n`` at every ``axi_clk`` edge, so it tells the core
+domain what the register domain saw at its last edge. At an accepting edge the issue port register takes the
 instruction fields together with ``CTRL`` and ``LANE_MASK``, and from then on
 the micro-ops of that instruction never look at the registers again. A
 no-operation (``op`` 0 or 3) is accepted like any instruction but leaves the
@@ -50,9 +51,11 @@ port register empty.
 
 The port register holds an ``XFORM`` for the whole of its expansion. The
 sequencer keeps the position of the pending micro-op k = 3s + j as a step
-count s, a chain count j (0 to 2) and two running register numbers, one for a
-(``ra`` + k) and one for b (``rb`` + s), so that no multiplier is needed. The
-pending micro-op is resolved as below and registered at its edge 1.
+count s, a chain count j (0 to 2), the rotation r = (``sel`` + s) mod LANES
+and two running register numbers, one for a (``ra`` + k) and one for b
+(``rb`` + s, held at ``rb`` for ``net`` 3), so that no multiplier or modulo
+is needed. The pending micro-op is resolved as below and registered at its
+edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +66,8 @@ pending micro-op is resolved as below and registered at its edge 1.
    * - ``uop_raddr_a``
      - (``ra`` + k) mod 64
    * - ``uop_raddr_b``
-     - (``rb`` + s) mod 64, plus the lane's own number *i* (mod 64) when
-       ``net`` is 3
+     - (``rb`` + s) mod 64, or (``rb`` + ((*i* - r) mod LANES)) mod 64 in
+       lane *i* when ``net`` is 3
    * - ``uop_raddr_c``
      - (``rc`` + j) mod 64
    * - ``uop_csel``
@@ -84,10 +87,10 @@ pending micro-op is resolved as below and registered at its edge 1.
 
 The micro-op register is built once per lane (34 bits each), so each copy can
 stand next to its lane and drives only that lane's pins. A further top copy
-holds the micro-op valid, ``net`` and ``sel`` for the network and for result
-collection.
+holds the micro-op valid, ``net``, ``sel`` and r for the network and for
+result collection.
 
-``issue_stall`` is a register loaded at every edge with
+The stall register is loaded at every edge with
 ``~rst_n | axi_in_reset | busy``, where ``busy`` is high when, after this edge,
 the port register will still hold an ``XFORM`` with at least two micro-ops
 left to register. The stall therefore falls one edge before the last micro-op
@@ -97,11 +100,32 @@ edge 100 registers its micro-ops at edges 101 to 106, holds ``issue_stall``
 high after edges 100 to 104 and lets the next instruction in at edge 106,
 whose first micro-op follows at 107. An ``FMA`` never raises ``busy``.
 
+The OR with ``rst_n`` at the pin closes the port in the cycle in which a core
+reset begins, which the stall register alone would only do one edge later.
+Without it the core would see ``issue_valid`` high and ``issue_stall`` low at
+the first reset edge and count as accepted an instruction that the slot drops.
+The OR with ``axi_in_reset`` closes the same gap at the start of a register
+reset.
+
+The path from the ``rst_n`` pin to the ``issue_stall`` pin is the only one in
+the slot with no register at either end. Its ends are the core's registers,
+and its budget is what the two port budgets leave: 1,250 ps less 625 ps of
+input delay, 500 ps of output delay and 40 ps of uncertainty, or 85 ps. The
+other ports' delays count from a reference register at the mean clock
+arrival, and on this path that would charge the derates of our own 400 ps
+clock network at both ends (61 ps at SS, with no reconvergence credit), for
+setup and for hold alike, which leaves no window. So the constraints time it
+against a virtual clock of the same period with ideal arrivals at both ends,
+and cut only its copies against ``clk``. The two pins are 2.7 um apart on
+the west edge, and the path is an input buffer, one gate and an output
+buffer (52 ps at SS after routing).
+
 Network
 ~~~~~~~
 
 Operand b of destination lane *i* comes from one source lane, chosen by
-``net`` and ``sel`` of the micro-op.
+``net`` and the micro-op's ``sel`` and rotation r, as the interface
+specification's "Network" section gives.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +138,10 @@ Operand b of destination lane *i* comes from one source lane, chosen by
    * - 1
      - ``sel`` mod LANES
    * - 2, 3
-     - (*i* + ``sel``) mod LANES
+     - (*i* + r) mod LANES
 
 We decode the choice at edge 2 into a one-hot select of ``LANES`` bits per
-destination (64 bits in all), so the path from the lanes' ``b_out`` to the
+destination (36 bits with 6 lanes), so the path from the lanes' ``b_out`` to the
 crossbar register at edge 3 is a single AND-OR selector. ``b_out`` leaves the
 macro's output register after edge 2 and is the only lane output that is not
 registered inside the lane. The crossbar register of each destination is
@@ -125,9 +149,10 @@ clock-gated by that lane's ``uop_valid`` carried to edge 2, because a masked
 lane ignores ``b_in``. A masked lane still reads its register file and serves
 as a source.
 
-A transpose uses ``net`` 3. With ``sel`` = 2 and ``rb`` = 10, destination 5
-takes lane 7, and lane 7 reads register 17, so destination 5 gets lane 7's
-register 17.
+A transpose uses ``net`` 3 on a matrix whose row *q* was loaded rotated by *q*
+lanes. With ``rb`` = 10 and r = 3, destination 5 takes lane 2, and lane 2 reads
+register 10 + ((2 - 3) mod 6) = 15, which holds element 3 of row 5, so
+destination 5 gets X[5][3] and every destination gets its element of column 3.
 
 Loads
 ~~~~~

@@ -44,6 +44,11 @@ module vfpu_tb;
   localparam logic [31:0] FP32_ONE_PLUS_ULP = 32'h3F80_0001;
   localparam logic [31:0] FP32_TWO_POW_127 = 32'h7F00_0000;
   localparam logic [31:0] FP32_INFINITY = 32'h7F80_0000;
+  localparam logic [31:0] FP32_ONE = 32'h3F80_0000;
+  localparam logic [31:0] FP32_TWO_POW_MINUS_30 = 32'h3080_0000;
+
+  localparam logic [31:0] CTRL_RNE = 32'h0;
+  localparam logic [31:0] CTRL_RUP = 32'h3;
 
   localparam logic [7:0] FLAG_INEXACT = 8'h01;
   localparam logic [7:0] FLAG_OVERFLOW = 8'h04;
@@ -156,7 +161,9 @@ module vfpu_tb;
   //
   // Edge E is the E-th rising edge of clk and ends cycle E. The bench drives
   // every input at a falling edge of clk and reads every output there, so the
-  // values read after edge E are those of cycle E + 1.
+  // values read after edge E are those of cycle E + 1. issue_stall alone is
+  // also read a quarter period before each rising edge, because its rst_n
+  // term follows a reset driven at the falling edge within the same cycle.
   string test_name;
   string cases_dir;
   string program_name;
@@ -167,15 +174,24 @@ module vfpu_tb;
   bit checks_on = 1'b0;
   logic rst_n_at_edge = 1'b0;
   logic axi_rst_n_at_edge = 1'b0;
-  logic axi_rst_n_last_axi_edge = 1'b0;
-  logic axi_ok_at_edge = 1'b0;
   logic bready_at_edge = 1'b0;
   logic rready_at_edge = 1'b0;
-  logic stall_seen = 1'b1;
+
+  // Register reset as the latest axi_clk edge at or before this edge and
+  // the previous one saw it, and the edges where it began and ended
+  bit register_reset_now = 1'b1;
+  bit register_reset_before = 1'b1;
+  int unsigned axi_reset_edge = 0;
+  int unsigned axi_release_edge = 0;
+
+  logic stall_registered = 1'b1;
+  logic stall_before_edge = 1'b1;
 
   bit issue_accepted = 1'b0;
   int unsigned issue_accept_edge = 0;
   int unsigned instructions_accepted = 0;
+  int unsigned micro_ops_accepted = 0;
+  int unsigned beats_dropped = 0;
   int unsigned beat_due[$];
   bit stall_busy = 1'b0;
   int unsigned stall_busy_last = 0;
@@ -347,16 +363,26 @@ module vfpu_tb;
     flushes_done++;
   endfunction
 
+  // Stall just before the edge
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    stall_before_edge = issue_stall;
+  end
+
   // Edge monitor: inputs as sampled at this edge, acceptance, beat schedule
   always @(posedge clk) begin
     edge_count++;
     axi_edge = next_edge_is_axi;
     rst_n_at_edge = rst_n;
-    axi_ok_at_edge = axi_rst_n_last_axi_edge;
+    register_reset_before = register_reset_now;
 
     if (axi_edge) begin
       axi_rst_n_at_edge = axi_rst_n;
-      axi_rst_n_last_axi_edge = axi_rst_n;
+      if (axi_rst_n !== 1'b1 && !register_reset_now)
+        axi_reset_edge = edge_count;
+      if (axi_rst_n === 1'b1 && register_reset_now)
+        axi_release_edge = edge_count;
+      register_reset_now = axi_rst_n !== 1'b1;
       bready_at_edge = s_axi_bready;
       rready_at_edge = s_axi_rready;
       if (rst_n === 1'b0 && axi_rst_n === 1'b0)
@@ -368,8 +394,10 @@ module vfpu_tb;
     // yet sent out. Beats due in between keep moving.
     if (rst_n !== 1'b1) begin
       for (int index = beat_due.size() - 1; index >= 0; index--) begin
-        if (beat_due[index] == edge_count || beat_due[index] >= edge_count + LATENCY - 1)
+        if (beat_due[index] == edge_count || beat_due[index] >= edge_count + LATENCY - 1) begin
           beat_due.delete(index);
+          beats_dropped++;
+        end
       end
       stall_busy = 1'b0;
     end
@@ -377,13 +405,26 @@ module vfpu_tb;
     if (stall_busy && edge_count > stall_busy_last)
       stall_busy = 1'b0;
 
-    issue_accepted = checks_on && issue_valid === 1'b1 && stall_seen === 1'b0 &&
-                     rst_n === 1'b1 && axi_ok_at_edge === 1'b1;
+    // The slot drops whatever reaches its port while rst_n is low, so the
+    // stall must refuse it there.
+    if (rst_n !== 1'b1 && issue_valid === 1'b1)
+      assert (stall_before_edge === 1'b1)
+        else fail("issue_valid high and issue_stall low at an edge with rst_n low");
+
+    // Stall in the cycle this edge ends: the registered reasons plus the
+    // rst_n pin
+    if (checks_on)
+      assert (stall_before_edge === (stall_registered || rst_n !== 1'b1))
+        else fail($sformatf("issue_stall before the edge is %b, expected %b", stall_before_edge,
+                            stall_registered || rst_n !== 1'b1));
+
+    issue_accepted = checks_on && issue_valid === 1'b1 && stall_before_edge === 1'b0;
     if (issue_accepted) begin
       int unsigned count;
       count = micro_ops(issue_instr);
       issue_accept_edge = edge_count;
       instructions_accepted++;
+      micro_ops_accepted += count;
       for (int k = 0; k < count; k++)
         beat_due.push_back(edge_count + LATENCY - 1 + k);
       if (issue_instr[47:46] == OP_XFORM) begin
@@ -404,7 +445,6 @@ module vfpu_tb;
   always @(negedge clk) begin
     if (checks_on) begin
       bit due_now;
-      logic stall_expected;
       logic [7:0] beat_flags;
 
       // Issue to result latency (design review R2)
@@ -437,11 +477,13 @@ module vfpu_tb;
         flags_model |= beat_flags;
       end
 
-      // Issue stall
-      stall_expected = rst_n_at_edge !== 1'b1 || axi_ok_at_edge !== 1'b1 ||
-                       (stall_busy && edge_count <= stall_busy_last);
-      assert (issue_stall === stall_expected)
-        else fail($sformatf("issue_stall is %b, expected %b", issue_stall, stall_expected));
+      // Issue stall in the next cycle, from registers alone. The register
+      // reset holds it from the cycle after its first low axi_clk edge to the
+      // cycle after its first high one.
+      stall_registered = rst_n_at_edge !== 1'b1 || register_reset_now || register_reset_before ||
+                         (stall_busy && edge_count <= stall_busy_last);
+      assert (issue_stall === stall_registered)
+        else fail($sformatf("issue_stall is %b, expected %b", issue_stall, stall_registered));
 
       // AXI4-Lite slave rules, once per axi_clk cycle
       if (axi_edge) begin
@@ -475,7 +517,6 @@ module vfpu_tb;
         rresp_last = s_axi_rresp;
       end
     end
-    stall_seen = issue_stall;
     -> cycle_start;
   end
 
@@ -959,45 +1000,55 @@ module vfpu_tb;
   endtask
 
   // A write of ones to FLAGS accepted at axi_clk edge w clears at clk edge
-  // w + 1. We time one flagged beat against it: an inexact beat at w + 1
-  // must stay set, an overflow beat at w must be cleared.
-  task automatic protocol_flag_clear(input int offset, input logic [7:0] clear_bits,
-                                     input logic [7:0] expected);
+  // w + 1. A flagged beat is timed at w + offset: at w it is cleared, at
+  // w + 1 and w + 2 (the second clk edge of that axi_clk cycle) it stays.
+  // Both flags of the timed beat were already set by an earlier beat, and a
+  // read accepted with the write shows them set before the clear.
+  task automatic protocol_flag_clear(input int unsigned offset, input bit timed_overflow,
+                                     input logic [7:0] clear_bits, input logic [7:0] expected);
     int unsigned accept_edge;
     int unsigned write_edge;
+    int unsigned read_edge;
     int unsigned beat_edge;
+    logic [31:0] data;
+    logic [7:0] timed_flags;
     logic [1:0] write_response;
+    logic [1:0] read_response;
 
     write_register(ADDR_FLAGS, 32'hFF, 4'h1);
     expect_register(ADDR_FLAGS, 32'h0);
 
-    // An overflow beat well before the clear, which must go
+    // Overflow and inexact well before the clear
     drive_issue(fma_instr(9, 9, 0, 2), accept_edge);
     push_expect(expect_beat(complex32(FP32_INFINITY), FLAG_OVERFLOW | FLAG_INEXACT, ALL_LANES));
 
     // With A the axi_clk edge just passed, the timed instruction is accepted
-    // at A + 1 (offset 1) or A + 2 (offset 0) and its beat comes 10 edges
-    // later. The write is driven after A + 6 or A + 8 and accepted four
-    // edges after that, at A + 10 or A + 12.
+    // at A + 1 or A + 2, so that w = beat - offset is an axi_clk edge. The
+    // write is driven after edge w - 4 and accepted at w.
     wait_axi_point();
-    if (offset == 0)
+    if (offset != 1)
       next_cycle();
     issue_valid = 1'b1;
-    issue_instr = (offset == 1) ? fma_instr(8, 8, 0, 2) : fma_instr(9, 9, 0, 2);
+    issue_instr = timed_overflow ? fma_instr(9, 9, 0, 2) : fma_instr(8, 8, 0, 2);
     next_cycle();
     issue_valid = 1'b0;
     if (!issue_accepted)
       fail("timed instruction not accepted");
     beat_edge = issue_accept_edge + LATENCY - 1;
-    if (offset == 1)
-      push_expect(expect_beat(complex32(32'h3F80_0002), FLAG_INEXACT, ALL_LANES));
-    else
-      push_expect(expect_beat(complex32(FP32_INFINITY), FLAG_OVERFLOW | FLAG_INEXACT, ALL_LANES));
-    repeat (offset == 1 ? 3 : 4)
+    timed_flags = timed_overflow ? FLAG_OVERFLOW | FLAG_INEXACT : FLAG_INEXACT;
+    push_expect(expect_beat(complex32(timed_overflow ? FP32_INFINITY : 32'h3F80_0002), timed_flags, ALL_LANES));
+    while (edge_count + 5 < beat_edge - offset)
       next_cycle();
-    axi_write(ADDR_FLAGS, {24'h0, clear_bits}, 4'h1, 0, write_edge, write_response);
-    assert (beat_edge == write_edge + offset)
-      else fail($sformatf("flag beat at edge %0d, clear accepted at %0d: timing not as planned", beat_edge, write_edge));
+    fork
+      axi_write(ADDR_FLAGS, {24'h0, clear_bits}, 4'h1, 0, write_edge, write_response);
+      axi_read(ADDR_FLAGS, 0, read_edge, data, read_response);
+    join
+    assert (beat_edge == write_edge + offset && read_edge == write_edge)
+      else fail($sformatf("flag beat at edge %0d, clear at %0d, read at %0d: timing not as planned",
+                          beat_edge, write_edge, read_edge));
+    assert ((data[7:0] & timed_flags) == timed_flags)
+      else fail($sformatf("FLAGS %h before the clear, expected %h set already", data, timed_flags));
+    assert (write_response === 2'b00 && read_response === 2'b00) else fail("response not OKAY");
     wait_all_beats();
     expect_register(ADDR_FLAGS, {24'h0, expected});
   endtask
@@ -1156,16 +1207,198 @@ module vfpu_tb;
     wait_all_beats();
   endtask
 
+  // An instruction offered at the first edge of a core reset is refused
+  // there and through the reset, and taken once at r + 1, the first edge
+  // after the one at which rst_n is high again
+  task automatic protocol_issue_core_reset(input int unsigned edges);
+    int unsigned release_edge;
+    int unsigned accepted_before;
+
+    wait_stall_low();
+    accepted_before = instructions_accepted;
+    issue_valid = 1'b1;
+    issue_instr = fma_instr(6, 7, 0, 2);
+    rst_n = 1'b0;
+    repeat (edges) begin
+      next_cycle();
+      if (issue_accepted)
+        fail("instruction accepted at an edge with rst_n low");
+    end
+    rst_n = 1'b1;
+    release_edge = edge_count + 1;
+    next_cycle();
+    if (issue_accepted)
+      fail("instruction accepted at the release edge of a core reset");
+    next_cycle();
+    issue_valid = 1'b0;
+    if (issue_accepted && issue_accept_edge == release_edge + 1)
+      push_expect(expect_beat(complex32(fp32_of_int(4)), 8'h00, ALL_LANES));
+    else
+      fail($sformatf("instruction held through a core reset not accepted at edge %0d", release_edge + 1));
+    assert (instructions_accepted == accepted_before + 1)
+      else fail($sformatf("%0d instructions accepted across a core reset, expected 1",
+                          instructions_accepted - accepted_before));
+    wait_all_beats();
+  endtask
+
+  // An instruction held on the port across a register reset is taken once:
+  // at the first axi_clk edge with axi_rst_n low (A0) at the latest, with
+  // the old CTRL and LANE_MASK, or else at a + 2 after the first edge a with
+  // it high again, with their reset values. The instruction first meets
+  // edge A0 - 1, A0 or A0 + 1 for a delay of 0, 1 or 2 cycles.
+  task automatic protocol_issue_axi_reset(input int unsigned delay);
+    localparam logic [LANES-1:0] OLD_MASK = LANES'(8'h2D);
+    int unsigned start_edge;
+    int unsigned accept_edge;
+    int unsigned accepted_before;
+    int unsigned expected_edge;
+
+    write_register(ADDR_CTRL, CTRL_RUP, 4'h1);
+    write_register(ADDR_LANE_MASK, 32'(OLD_MASK), 4'h1);
+    wait_axi_point();
+    start_edge = edge_count;
+    accepted_before = instructions_accepted;
+    fork
+      axi_reset(3);
+      begin
+        repeat (delay)
+          next_cycle();
+        drive_issue(fma_instr(8, 8, 0, 2), accept_edge);
+        if (accept_edge <= start_edge + 2)
+          push_expect(expect_beat(complex32(32'h3F80_0003), FLAG_INEXACT, OLD_MASK));
+        else
+          push_expect(expect_beat(complex32(32'h3F80_0002), FLAG_INEXACT, ALL_LANES));
+      end
+    join
+
+    while (edge_count < start_edge + 8)
+      next_cycle();
+    assert (axi_reset_edge == start_edge + 2 && axi_release_edge == start_edge + 8)
+      else fail($sformatf("register reset seen from edge %0d to %0d, driven for %0d to %0d",
+                          axi_reset_edge, axi_release_edge, start_edge + 2, start_edge + 8));
+    expected_edge = delay < 2 ? start_edge + 1 + delay : axi_release_edge + 2;
+    assert (accept_edge == expected_edge)
+      else fail($sformatf("instruction held across a register reset accepted at edge %0d, expected %0d",
+                          accept_edge, expected_edge));
+    assert (instructions_accepted == accepted_before + 1)
+      else fail($sformatf("%0d instructions accepted across a register reset, expected 1",
+                          instructions_accepted - accepted_before));
+    wait_all_beats();
+  endtask
+
+  // CTRL and LANE_MASK are sampled once for a whole XFORM. Each of its 48
+  // micro-ops adds 2^-30 to a chain that starts at 1.0, so rounding to
+  // nearest keeps 1.0 and rounding up adds one ulp at every step. In the
+  // middle of the expansion CTRL is written (change 0), LANE_MASK is
+  // written (change 1) or the register domain is reset for reset_edges
+  // axi_clk edges (change 2). The FMA after the XFORM uses the new values.
+  task automatic protocol_sampled_controls(input int change, input int unsigned reset_edges = 0);
+    localparam int STEPS = 16;
+    localparam int A_BASE = 11;
+    localparam int B_BASE = 59;
+    logic [31:0] old_ctrl;
+    logic [31:0] new_ctrl;
+    logic [LANES-1:0] old_mask;
+    logic [LANES-1:0] new_mask;
+    logic [47:0] xform;
+    int unsigned xform_edge;
+    int unsigned fma_edge;
+    int unsigned change_edge;
+    int unsigned expected_edge;
+    logic [1:0] response;
+
+    case (change)
+      0: begin
+        old_ctrl = CTRL_RNE;
+        new_ctrl = CTRL_RUP;
+        old_mask = ALL_LANES;
+        new_mask = ALL_LANES;
+      end
+      1: begin
+        old_ctrl = CTRL_RUP;
+        new_ctrl = CTRL_RUP;
+        old_mask = LANES'(8'h33);
+        new_mask = LANES'(8'h1E);
+      end
+      default: begin
+        old_ctrl = CTRL_RUP;
+        new_ctrl = CTRL_RNE;
+        old_mask = LANES'(8'h33);
+        new_mask = ALL_LANES;
+      end
+    endcase
+
+    // Lane i of a net 3 transform takes register B_BASE + i at every step
+    for (int lane = 0; lane < LANES; lane++)
+      drive_load(6'(B_BASE + lane), ALL_LANES, every_lane(complex32(FP32_TWO_POW_MINUS_30)));
+    write_register(ADDR_CTRL, old_ctrl, 4'h1);
+    write_register(ADDR_LANE_MASK, 32'(old_mask), 4'h1);
+
+    xform = xform_instr(A_BASE, B_BASE, A_BASE, 0, STEPS);
+    xform[17:16] = 2'd3;
+    xform_edge = 0;
+    fork
+      begin
+        drive_issue(xform, xform_edge);
+        for (int k = 0; k < 3 * STEPS; k++)
+          push_expect(expect_beat(complex32(old_ctrl == CTRL_RUP ? FP32_ONE + 32'(k / 3 + 1) : FP32_ONE),
+                                  FLAG_INEXACT, old_mask));
+        drive_issue(fma_instr(A_BASE, B_BASE, A_BASE, 0), fma_edge);
+        push_expect(expect_beat(complex32(new_ctrl == CTRL_RUP ? FP32_ONE + 32'd1 : FP32_ONE),
+                                FLAG_INEXACT, new_mask));
+      end
+      begin
+        while (xform_edge == 0)
+          next_cycle();
+        while (edge_count < xform_edge + 12)
+          next_cycle();
+        case (change)
+          0: axi_write(ADDR_CTRL, new_ctrl, 4'h1, 0, change_edge, response);
+          1: axi_write(ADDR_LANE_MASK, 32'(new_mask), 4'h1, 0, change_edge, response);
+          default: begin
+            axi_reset(reset_edges);
+            change_edge = axi_reset_edge;
+          end
+        endcase
+      end
+    join
+
+    assert (change_edge > xform_edge && change_edge < xform_edge + 3 * STEPS - 1)
+      else fail($sformatf("change at edge %0d not inside the XFORM accepted at %0d", change_edge, xform_edge));
+    expected_edge = xform_edge + 3 * STEPS;
+    if (change == 2 && axi_release_edge + 2 > expected_edge)
+      expected_edge = axi_release_edge + 2;
+    assert (fma_edge == expected_edge)
+      else fail($sformatf("FMA after the XFORM accepted at edge %0d, expected %0d", fma_edge, expected_edge));
+    wait_all_beats();
+
+    write_register(ADDR_CTRL, CTRL_RNE, 4'h1);
+    write_register(ADDR_LANE_MASK, 32'(ALL_LANES), 4'h1);
+    for (int lane = 0; lane < LANES; lane++)
+      drive_load(6'(B_BASE + lane), ALL_LANES, every_lane(complex32(fp32_of_int(1))));
+  endtask
+
   task automatic run_protocol();
     protocol_registers();
     protocol_register_files();
     write_register(ADDR_LANE_MASK, 32'h5A, 4'h1);
     protocol_lane_mask();
-    protocol_flag_clear(1, 8'hFF, FLAG_INEXACT);
-    protocol_flag_clear(0, FLAG_OVERFLOW, FLAG_INEXACT);
+    protocol_flag_clear(0, 1'b1, FLAG_OVERFLOW, FLAG_INEXACT);
+    protocol_flag_clear(1, 1'b0, 8'hFF, FLAG_INEXACT);
+    protocol_flag_clear(1, 1'b1, FLAG_OVERFLOW, FLAG_OVERFLOW | FLAG_INEXACT);
+    protocol_flag_clear(2, 1'b1, FLAG_OVERFLOW, FLAG_OVERFLOW | FLAG_INEXACT);
+    protocol_flag_clear(2, 1'b0, 8'hFF, FLAG_INEXACT);
     protocol_axi_reset();
     protocol_core_reset();
     protocol_xform_reset();
+    protocol_issue_core_reset(10);
+    protocol_issue_core_reset(1);
+    for (int delay = 0; delay < 3; delay++)
+      protocol_issue_axi_reset(delay);
+    protocol_sampled_controls(0);
+    protocol_sampled_controls(1);
+    protocol_sampled_controls(2, 12);
+    protocol_sampled_controls(2, 20);
   endtask
 
   // Watchdog
@@ -1209,6 +1442,11 @@ module vfpu_tb;
     // Anything the slot still puts out now has no instruction behind it
     repeat (2 * LATENCY)
       next_cycle();
+
+    // Every accepted micro-op gave a beat or was cleared by a core reset
+    if (micro_ops_accepted != beats_seen + beats_dropped)
+      fail($sformatf("%0d micro-ops accepted, %0d beats seen and %0d dropped by core resets",
+                     micro_ops_accepted, beats_seen, beats_dropped));
 
     $display("RUN test=%s: %0d beats checked, %0d mismatches, %0d other errors, %0d instructions",
              test_name, beats_checked, mismatches, errors, instructions_accepted);

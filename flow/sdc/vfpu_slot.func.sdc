@@ -8,6 +8,9 @@ set slot_register_period 2500
 create_clock -name clk -period $slot_core_period [get_ports clk]
 create_clock -name axi_clk -period $slot_register_period [get_ports axi_clk]
 
+# Ports of the core's registers, for the one path from pin to pin
+create_clock -name slot_ports -period $slot_core_period
+
 # Scan enable
 # Held at 0 because the slot shifts only in the shift mode, and the clock
 # gates' test enable must not open them in functional timing.

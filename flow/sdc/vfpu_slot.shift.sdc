@@ -7,6 +7,9 @@ set slot_register_period 10000
 create_clock -name clk -period $slot_core_period [get_ports clk]
 create_clock -name axi_clk -period $slot_register_period [get_ports axi_clk]
 
+# Ports of the core's registers, for the one path from pin to pin
+create_clock -name slot_ports -period $slot_core_period
+
 # Scan enable
 # Held at 1 because this mode times only the shift itself, with every flop
 # taking its scan input and every clock gate forced open.

@@ -37,11 +37,16 @@ module vfpu_issue
   assign instr = issue_instr;
 
   // Acceptance
+  // The reset terms are ORed in after the stall register, so the port is
+  // closed in the very cycle a reset begins and never shows a handshake
+  // that it drops.
+  logic stall_q;
   logic accept;
   logic take;
   logic take_xform;
 
-  assign accept = issue_valid & ~issue_stall & rst_n & ~axi_in_reset;
+  assign issue_stall = stall_q | ~rst_n | axi_in_reset;
+  assign accept = issue_valid & ~issue_stall;
   assign take_xform = accept & (instr.op == OP_XFORM);
   assign take = take_xform | (accept & (instr.op == OP_FMA));
 
@@ -96,6 +101,8 @@ module vfpu_issue
   // kept as running counts, so no multiply by three is needed.
   logic [5:0] addr_a;
   logic [5:0] addr_b;
+  logic [2:0] rotation;
+  logic [2:0] sel_lane;
   logic [3:0] step;
   logic [1:0] chain;
   logic       last;
@@ -112,7 +119,7 @@ module vfpu_issue
 
   always_ff @(posedge clk) begin
     held_valid <= rst_n & (take | advance);
-    issue_stall <= ~rst_n | axi_in_reset | busy_next;
+    stall_q <= ~rst_n | axi_in_reset | busy_next;
   end
 
   vfpu_icg u_icg_position (
@@ -122,17 +129,24 @@ module vfpu_issue
     .gclk    (clk_position)
   );
 
+  // Rotation r = (sel + step) mod LANES, counted up with the step
+  assign sel_lane = ({1'b0, instr.sel} >= 4'(LANES)) ? instr.sel - 3'(LANES) : instr.sel;
+
   // The gated clock fires only to take or to advance, so the register-side
   // advance picks the branch and the late port timing stays off these muxes.
+  // A skewed column read keeps rb, since the rotation walks the columns.
   always_ff @(posedge clk_position) begin
     if (!advance) begin
       addr_a <= instr.ra;
       addr_b <= instr.rb;
+      rotation <= sel_lane;
       step <= '0;
       chain <= '0;
     end else if (chain == 2'd2) begin
       addr_a <= addr_a + 6'd1;
-      addr_b <= addr_b + 6'd1;
+      if (held_net != NET_SKEW)
+        addr_b <= addr_b + 6'd1;
+      rotation <= (rotation == 3'(LANES - 1)) ? 3'd0 : rotation + 3'd1;
       step <= step + 4'd1;
       chain <= '0;
     end else begin
@@ -184,20 +198,25 @@ module vfpu_issue
     uop_any <= rst_stage1 & held_valid;
   end
 
+  // The network needs sel only to broadcast, and the rotation otherwise
   always_ff @(posedge clk_uop_top) begin
     uop_net <= held_net;
-    uop_sel <= held_sel;
+    uop_sel <= (held_net == NET_BCAST) ? held_sel : rotation;
   end
 
   // Micro-op register, one copy per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic clk_uop;
+    logic [2:0] skew;
     uop_t lane_next;
+
+    // Row of the skewed matrix that holds column r here: (lane - r) mod LANES
+    assign skew = 3'((lane + LANES - int'(rotation)) % LANES);
 
     always_comb begin
       lane_next = next_uop;
       if (held_net == NET_SKEW)
-        lane_next.raddr_b = addr_b + 6'(lane);
+        lane_next.raddr_b = addr_b + {3'd0, skew};
     end
 
     vfpu_icg u_icg_uop (
