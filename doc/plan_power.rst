@@ -74,8 +74,9 @@ Static drop
 
 The limit of 2.5% of the supply is split into 1.0% inside a lane and 1.5% in
 the top, since the two drops add. At the typical corner (0.7 V) that is 7.0 mV
-and 10.5 mV. Sign-off measures the drop with 3 mW for each macro. The figures
-below are the estimate we sized the straps with, not a result.
+and 10.5 mV. Sign-off adds 3 mW to the Liberty power of each register-file
+macro. The figures below are the estimate we sized the straps with, not a
+result.
 
 We take a lane at about 29 mW (20 mW of logic, a planning figure, and 9 mW in
 its macros) spread over its core of 10,191 um2, which is 2.85 uW/um2 or
@@ -121,3 +122,12 @@ pins, and the drop of that grid, checked by sign-off's power and drop checks
 with the lanes' power, is 1.44% on VDD and 1.46% on VSS, just within the
 top's 1.5%. The margin is small. The M7 straps take 27% of that layer, which
 the top's signals use little (2.3% of its tracks in the global route).
+
+At the top the lanes are the only macros, and sign-off loads each lane
+instance with the total power of the lane's own run on the sustained workload:
+33.2 mW, of which 22.3 mW are its three register-file macros (7.4 mW each,
+their Liberty power and the added 3 mW). The top's analysis therefore carries
+all 18 macros and every lane cell, 199 mW in the six lanes, through the M7
+straps into each lane's M6 pins. The two levels' drops add to about 2.0%
+(0.52% in the lane and 1.46% at the top, each from its own sign-off run),
+within the specification's 2.5%.
