@@ -250,6 +250,33 @@ lane clocks only its valids and its reset copies. The lane makes the edge 5 to
 9 clocks for the datapath as well and passes them to ``vfpu_cfma``. The
 three macros are clocked by ``clk`` directly.
 
+Edges 5 to 8 hold 390 to 980 flops each, and behind one gate that many flops
+need a third buffer level, which set the lane's clock insertion. These stages
+therefore have several gates with the same enable, 28 gates in the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Gates
+     - Flops each
+   * - 5
+     - one per multiplier array, one for the rest
+     - 174, and 182
+   * - 6
+     - one per multiplier array, one for the rest
+     - 88, and 182
+   * - 7
+     - one per half of each tree's window, one for the rest
+     - 240 to 249, and 4
+   * - 8
+     - one per tree, one for the rest
+     - 192, and 4
+
+The low half of a window holds bits 63 to 0 of the three aligned terms and
+the lowest term kept for rule 2, the high half bits 127 to 64 and the tree's
+control.
+
 A synchronously reset register behind a gate needs the gate open while it is
 reset. The edge-9 gate is therefore enabled by ``valid_s8`` or a low
 ``rst_s9_n``. Each accumulator has a gate of its own, enabled by

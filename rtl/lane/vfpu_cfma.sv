@@ -4,11 +4,14 @@
 // the products in carry-save form with their exponents and classes, and the
 // two vfpu_sum3 trees align, add and round them against the late addend.
 // Edge 9 holds the result, which the lane also forwards into the addend.
+// Edges 5 and 6 have a gated clock for each array (rr, ii, ri, ir) and one
+// for the rest, edge 7 one for each half of each tree's window and one for
+// the rest, and edge 8 one for each tree and one for the rest.
 module vfpu_cfma (
-  input  logic        clk_s5,
-  input  logic        clk_s6,
-  input  logic        clk_s7,
-  input  logic        clk_s8,
+  input  logic [4:0]  clk_s5,
+  input  logic [4:0]  clk_s6,
+  input  logic [4:0]  clk_s7,
+  input  logic [2:0]  clk_s8,
   input  logic        clk_s9,
   input  logic        rst_s9_n,
   input  logic [63:0] a,
@@ -98,13 +101,13 @@ module vfpu_cfma (
   logic [47:0] ir_sum;
   logic [47:0] ir_carry;
 
-  vfpu_mul24 u_mul_rr (.clk_s5(clk_s5), .clk_s6(clk_s6), .fp16(fp16), .x(sig_ar), .y(sig_br),
+  vfpu_mul24 u_mul_rr (.clk_s5(clk_s5[0]), .clk_s6(clk_s6[0]), .fp16(fp16), .x(sig_ar), .y(sig_br),
                        .sum(rr_sum), .carry(rr_carry));
-  vfpu_mul24 u_mul_ii (.clk_s5(clk_s5), .clk_s6(clk_s6), .fp16(fp16), .x(sig_ai), .y(sig_bi),
+  vfpu_mul24 u_mul_ii (.clk_s5(clk_s5[1]), .clk_s6(clk_s6[1]), .fp16(fp16), .x(sig_ai), .y(sig_bi),
                        .sum(ii_sum), .carry(ii_carry));
-  vfpu_mul24 u_mul_ri (.clk_s5(clk_s5), .clk_s6(clk_s6), .fp16(fp16), .x(sig_ar), .y(sig_bi),
+  vfpu_mul24 u_mul_ri (.clk_s5(clk_s5[2]), .clk_s6(clk_s6[2]), .fp16(fp16), .x(sig_ar), .y(sig_bi),
                        .sum(ri_sum), .carry(ri_carry));
-  vfpu_mul24 u_mul_ir (.clk_s5(clk_s5), .clk_s6(clk_s6), .fp16(fp16), .x(sig_ai), .y(sig_br),
+  vfpu_mul24 u_mul_ir (.clk_s5(clk_s5[3]), .clk_s6(clk_s6[3]), .fp16(fp16), .x(sig_ai), .y(sig_br),
                        .sum(ir_sum), .carry(ir_carry));
 
   // Operand classes, [1] FP32 or FP16 pair 1, [0] FP16 pair 0. conj_b
@@ -144,7 +147,7 @@ module vfpu_cfma (
   logic           neg_p_s5;
   logic           neg_c_s5;
 
-  always_ff @(posedge clk_s5) begin
+  always_ff @(posedge clk_s5[4]) begin
     ar_s5 <= op_ar;
     ai_s5 <= op_ai;
     br_s5 <= op_br;
@@ -218,7 +221,7 @@ module vfpu_cfma (
   logic                 daz_s6;
   logic                 neg_c_s6;
 
-  always_ff @(posedge clk_s6) begin
+  always_ff @(posedge clk_s6[4]) begin
     prod_exp_s6 <= prod_exp;
     prod_sign_s6 <= prod_sign;
     prod_zero_s6 <= prod_zero;
@@ -249,8 +252,8 @@ module vfpu_cfma (
   assign addend_imag = fp16_s6 ? {addend[63:48], addend[31:16]} : addend[63:32];
 
   vfpu_sum3 u_real (
-    .clk_s7         (clk_s7),
-    .clk_s8         (clk_s8),
+    .clk_s7         (clk_s7[1:0]),
+    .clk_s8         (clk_s8[0]),
     .fp16           (fp16_s6),
     .rm             (rm_s6),
     .ftz            (ftz_s6),
@@ -277,8 +280,8 @@ module vfpu_cfma (
   );
 
   vfpu_sum3 u_imag (
-    .clk_s7         (clk_s7),
-    .clk_s8         (clk_s8),
+    .clk_s7         (clk_s7[3:2]),
+    .clk_s8         (clk_s8[1]),
     .fp16           (fp16_s6),
     .rm             (rm_s6),
     .ftz            (ftz_s6),
@@ -308,11 +311,11 @@ module vfpu_cfma (
   logic fp16_s7;
   logic fp16_s8;
 
-  always_ff @(posedge clk_s7) begin
+  always_ff @(posedge clk_s7[4]) begin
     fp16_s7 <= fp16_s6;
   end
 
-  always_ff @(posedge clk_s8) begin
+  always_ff @(posedge clk_s8[2]) begin
     fp16_s8 <= fp16_s7;
   end
 

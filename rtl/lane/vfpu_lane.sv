@@ -107,22 +107,32 @@ module vfpu_lane (
   logic clk_s2;
   logic clk_s3;
   logic clk_s4;
-  logic clk_s5;
-  logic clk_s6;
-  logic clk_s7;
-  logic clk_s8;
+  logic [4:0] clk_s5;
+  logic [4:0] clk_s6;
+  logic [4:0] clk_s7;
+  logic [2:0] clk_s8;
   logic clk_s9;
   logic clk_load;
 
   vfpu_icg u_icg_s2 (.clk(clk), .en(uop_valid), .test_en(scan_en), .gclk(clk_s2));
   vfpu_icg u_icg_s3 (.clk(clk), .en(valid_s2), .test_en(scan_en), .gclk(clk_s3));
   vfpu_icg u_icg_s4 (.clk(clk), .en(valid_s3), .test_en(scan_en), .gclk(clk_s4));
-  vfpu_icg u_icg_s5 (.clk(clk), .en(valid_s4), .test_en(scan_en), .gclk(clk_s5));
-  vfpu_icg u_icg_s6 (.clk(clk), .en(valid_s5), .test_en(scan_en), .gclk(clk_s6));
-  vfpu_icg u_icg_s7 (.clk(clk), .en(valid_s6), .test_en(scan_en), .gclk(clk_s7));
-  vfpu_icg u_icg_s8 (.clk(clk), .en(valid_s7), .test_en(scan_en), .gclk(clk_s8));
   vfpu_icg u_icg_s9 (.clk(clk), .en(valid_s8 | ~rst_s9_n), .test_en(scan_en), .gclk(clk_s9));
   vfpu_icg u_icg_load (.clk(clk), .en(load_valid), .test_en(scan_en), .gclk(clk_load));
+
+  // Edges 5 to 8 hold 390 to 980 flops each, and a gate over more than about
+  // 250 flops needs a slower tree behind it, which sets the lane's insertion.
+  // So these stages get a gate for each multiplier array (edges 5 and 6),
+  // each half of each tree's window (edge 7) or each tree (edge 8), and one
+  // more for the rest of the stage.
+  for (genvar k = 0; k < 5; k++) begin : g_gate
+    vfpu_icg u_icg_s5 (.clk(clk), .en(valid_s4), .test_en(scan_en), .gclk(clk_s5[k]));
+    vfpu_icg u_icg_s6 (.clk(clk), .en(valid_s5), .test_en(scan_en), .gclk(clk_s6[k]));
+    vfpu_icg u_icg_s7 (.clk(clk), .en(valid_s6), .test_en(scan_en), .gclk(clk_s7[k]));
+    if (k < 3) begin : g_s8
+      vfpu_icg u_icg_s8 (.clk(clk), .en(valid_s7), .test_en(scan_en), .gclk(clk_s8[k]));
+    end
+  end
 
   // Load register
   logic [5:0]  load_index_s2;
@@ -200,7 +210,7 @@ module vfpu_lane (
   logic        acc_we_s5;
   logic [1:0]  acc_s5;
 
-  always_ff @(posedge clk_s5) begin
+  always_ff @(posedge clk_s5[4]) begin
     csel_s5 <= uop_s4.csel;
     fp16_s5 <= uop_s4.fp16;
     c_s5 <= c_s4;
@@ -228,7 +238,7 @@ module vfpu_lane (
   logic        acc_we_s6;
   logic [1:0]  acc_s6;
 
-  always_ff @(posedge clk_s6) begin
+  always_ff @(posedge clk_s6[4]) begin
     addend_fixed_s6 <= addend_fixed;
     forward_s6 <= csel_s5 == 3'd1;
     acc_read_s6[0] <= csel_s5 == 3'd4;
@@ -258,12 +268,12 @@ module vfpu_lane (
   logic       acc_we_s8;
   logic [1:0] acc_s8;
 
-  always_ff @(posedge clk_s7) begin
+  always_ff @(posedge clk_s7[4]) begin
     acc_we_s7 <= acc_we_s6;
     acc_s7 <= acc_s6;
   end
 
-  always_ff @(posedge clk_s8) begin
+  always_ff @(posedge clk_s8[2]) begin
     acc_we_s8 <= acc_we_s7;
     acc_s8 <= acc_s7;
   end

@@ -5,7 +5,7 @@
 // magnitude, and at edge 9 (in vfpu_cfma) the rounded result. In FP16 mode the
 // window splits into two halves of 64 bits, one per complex pair.
 module vfpu_sum3 (
-  input  logic            clk_s7,
+  input  logic [1:0]      clk_s7,
   input  logic            clk_s8,
 
   // edge-6 controls
@@ -407,15 +407,25 @@ module vfpu_sum3 (
   logic [1:0]      rm_s7;
   logic            ftz_s7;
 
-  always_ff @(posedge clk_s7) begin
-    m1_s7 <= aligned1;
-    m2_s7 <= aligned2;
-    mc_s7 <= aligned_c;
+  // Window halves
+  // The edge-7 group is split over two gates, the window's low half with
+  // the lowest term on one and the rest on the other, so that neither gate
+  // drives more than about 250 flops.
+  always_ff @(posedge clk_s7[0]) begin
+    m1_s7[63:0] <= aligned1[63:0];
+    m2_s7[63:0] <= aligned2[63:0];
+    mc_s7[63:0] <= aligned_c[63:0];
+    alone_value_s7 <= alone_value;
+  end
+
+  always_ff @(posedge clk_s7[1]) begin
+    m1_s7[127:64] <= aligned1[127:64];
+    m2_s7[127:64] <= aligned2[127:64];
+    mc_s7[127:64] <= aligned_c[127:64];
     negative_s7 <= term_negative;
     cut_s7 <= cut;
     flip_s7 <= flip;
     anchor_s7 <= anchor;
-    alone_value_s7 <= alone_value;
     alone_exp_s7 <= alone_exp;
     alone_sign_s7 <= alone_sign;
     alone_allowed_s7 <= alone_allowed;
