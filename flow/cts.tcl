@@ -28,10 +28,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock pin driver
+# In the slot the lane's clock pin hangs on a large buffer of the top's tree,
+# not on the small driver that the constraints give every port. Built for
+# that driver, the tree would start with a root buffer that the top does not
+# need.
+set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y [get_ports clk]
+estimate_parasitics -placement
+
 # Tree
-# LVT buffers only, as the insertion budget needs. Clock gates are not
-# copied, because no stage may add one.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# LVT buffers only, as the insertion budget needs. The x2 and x3 sizes let
+# the builder pad the short gated branches in finer steps, where x4 as the
+# smallest overshot the others by up to 8 ps. Clock gates are not copied,
+# because no stage may add one.
+set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -no_gate_clones -no_inverters \
     -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW)
 
