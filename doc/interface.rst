@@ -147,6 +147,10 @@ registers. The chains are stitched after placement. In the RTL the lane and
 top chains are wired port to port and the scan outputs of the top level's own
 chains are tied low.
 
+While ``scan_en`` is high the slot's registers shift, and the issue, load,
+result and AXI4-Lite ports carry no transfers. The core drives no
+instruction then and does not read ``issue_stall``.
+
 Word formats
 ------------
 

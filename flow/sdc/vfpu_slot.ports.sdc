@@ -42,20 +42,3 @@ set slot_core_outputs [delete_from_list [all_outputs] [concat [get_ports {issue_
 slot_port_delay input $slot_core $slot_share(default) $slot_core_period $slot_core_inputs
 slot_port_delay output $slot_core $slot_share(default) $slot_core_period $slot_core_outputs
 
-# Issue stall during a core reset
-# rst_n reaches issue_stall through one gate, the only path in the slot with
-# no register at either end. Both of its ends are the core's registers at
-# the mean clock arrival. Timed from and to the reference pins, our own clock
-# network's derates count at both ends with no reconvergence credit (61 ps at
-# SS for setup and as much for hold), which leaves no window at all. So the
-# path is timed against slot_ports, a virtual clock of the same period with
-# ideal arrivals at both ends and the same port budgets.
-slot_port_delay input {-clock slot_ports -add_delay} $slot_share(default) $slot_core_period [get_ports rst_n]
-slot_port_delay output {-clock slot_ports -add_delay} $slot_share(issue_out) $slot_core_period [get_ports issue_stall]
-
-# The same path against the reference pins is the one replaced above.
-set_false_path -from [get_clocks clk] -through [get_ports rst_n] -to [get_ports issue_stall]
-
-# rst_n's paths into registers keep their timing from the reference pin, and
-# the virtual clock's ideal launch would only repeat them with a false hold.
-set_false_path -from [get_clocks slot_ports] -through [get_ports rst_n] -to [get_clocks {clk axi_clk}]

@@ -7,9 +7,6 @@ set slot_register_period 10000
 create_clock -name clk -period $slot_core_period [get_ports clk]
 create_clock -name axi_clk -period $slot_register_period [get_ports axi_clk]
 
-# Ports of the core's registers, for the one path from pin to pin
-create_clock -name slot_ports -period $slot_core_period
-
 # Scan enable
 # Held at 1 because this mode times only the shift itself, with every flop
 # taking its scan input and every clock gate forced open.
@@ -27,3 +24,9 @@ array set slot_share {
     axi       0.50
 }
 source flow/sdc/vfpu_slot.ports.sdc
+
+# Issue stall from rst_n
+# Shift gives each port half the period, which leaves a path from pin to pin
+# no time at all. The core issues nothing while the slot shifts and does not
+# read issue_stall, so this path is not timed in this mode.
+set_false_path -from [get_ports rst_n] -to [get_ports issue_stall]
