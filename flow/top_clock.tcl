@@ -1,19 +1,43 @@
 # Clock arrivals of the slot and the strip's delay against the lanes' flops
 
 # A lane's flops lie between the shortest and the longest clock path of its
-# timing view behind its clock pin (at SS).
+# timing view behind its clock pin (at SS). The view's tables run over the
+# slew at the pin, so they are read at the lane pins' own slew. The view
+# carries no derate, while the strip's arrivals carry the late one of the
+# constraints, so the paths take it too.
+set lane_view_derate 1.05
+
 proc lane_insertion {} {
     set lib [string map {%CORNER% SS} [lsearch -inline [split [string trim $::env(EXTRA_LIBS)] " "] *vfpu_lane*]]
     set handle [open $lib]
     set text [read $handle]
     close $handle
+    if {![regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]+)"\)} $text -> slews]} {
+        puts "Error: $lib has no slew index for its clock tree paths"
+        exit 1
+    }
+    set slews [split $slews ","]
+    set slew 0.0
+    set pins [lane_clock_pins]
+    foreach pin $pins { set slew [expr {$slew + [get_property $pin slew_max_rise] / [llength $pins]}] }
     set paths {}
     foreach kind {min max} {
-        if {![regexp "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)" $text -> value]} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.,\]+)" $text -> values]} {
             puts "Error: $lib has no $kind clock tree path"
             exit 1
         }
-        lappend paths $value
+        set values [split $values ","]
+        set value [lindex $values end]
+        for {set i 1} {$i < [llength $slews]} {incr i} {
+            set low [lindex $slews [expr {$i - 1}]]
+            set high [lindex $slews $i]
+            if {$slew <= $high} {
+                set share [expr {($slew - $low) / ($high - $low)}]
+                set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+                break
+            }
+        }
+        lappend paths [expr {$value * $::lane_view_derate}]
     }
     return $paths
 }
@@ -59,8 +83,10 @@ proc report_clock_arrivals {stage} {
 
 # Strip delay
 # Delay buffers stand at each clock pin, ahead of the strip's tree. One is
-# added or taken out at a time until the strip's mean arrival is within half
-# a buffer of the target.
+# added or taken out at a time until the strip's mean arrival is at the
+# target or less than one buffer behind it. A strip early by half a buffer
+# broke hold at the output ports by 12 ps at FF in the flat timing, where
+# their setup has tens of ps to spare.
 proc delay_buffers {clock} {
     lsort [lmap inst [get_cells -quiet clkdelay_${clock}*] { get_full_name $inst }]
 }
@@ -100,10 +126,9 @@ proc balance_strip {estimate} {
         set step 25.0
         for {set round 0} {$round < 40} {incr round} {
             set gap [expr {$target - $mean}]
-            if {abs($gap) < $step / 2} break
             if {$gap > 0} {
                 add_delay $clock
-            } elseif {[llength [delay_buffers $clock]]} {
+            } elseif {$gap < -$step && [llength [delay_buffers $clock]]} {
                 remove_delay $clock
             } else {
                 break

@@ -159,6 +159,20 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -digits 1
 
+# Issue stall hold
+# The stall register reaches issue_stall through one gate and the port's
+# buffer, the shortest path from a strip register to a port. At FF the
+# strip's flops arrive about 25 ps ahead of the lanes', whose mean the flat
+# timing of the slot takes as the ports' reference, and there this path
+# missed hold by 7.5 ps. Two delay buffers on the register's output lengthen
+# it alone, not the reset's path through the same gate.
+foreach stage {1 2} {
+    set stall_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_issue.stall_q*/QN]] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $stall_loads -buffer_name stall_delay -net_name stall_delay
+}
+set_dont_touch [get_cells stall_delay*]
+estimate_parasitics -placement
+
 # Repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
