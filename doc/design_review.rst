@@ -71,17 +71,17 @@ passed yet.
      - medium
      - Lane 40%, top 50%, and 125 ps kept between them.
      - Flat timing of the whole slot with each level's parasitics. Met on
-       the first routed databases: func SS +21.6 ps setup, FF +12.3 ps hold
-       (runs/ record checks-01-first).
+       the first routed databases (func SS +21.6 ps setup, FF +12.3 ps hold,
+       runs/ record checks-01-first) and at 225b2ce (+24.4 ps and +8.9 ps).
    * - R8
      - An ideal RVT tree gives 415 ps to the farthest lane pin plus 190 ps in
        the lane, 604 ps against 595 ps.
      - medium
      - LVT clock buffers and gates; 300 ps to the lane pin and 180 ps inside.
-     - The insertion and skew script on the routed flat design: 453.6 ps and
-       49.8 ps at SS, with 246 to 253 ps to the lane pins; the lane's own
-       share, 200 to 202 ps, is over its 180 ps budget and stays open
-       (runs/ record checks-01-first).
+     - The insertion and skew script on the routed flat design: 436.0 ps
+       and 34.6 ps at SS, with 250 to 261 ps to the lane pins and 175.1 ps
+       inside each lane, after the lane's large gated groups were split
+       (runs/ records checks-01-first and clock-02-lane-gates).
    * - R9
      - With a registered reset, an instruction captured at the first reset
        edge is accepted and lost, and a load in the first cycle after release
@@ -106,3 +106,58 @@ passed yet.
      - Wording made plain: the locked ``cells`` is twice each estimate, and
        sign-off allows synthesis up to 1.5 times that.
      - No test needed. The synthesized cell counts are recorded in runs/.
+   * - R12
+     - A matrix loaded one row per write has row 0 of its transpose in one
+       lane, whose b copy has one read port. Rotation with skewed addresses
+       then gives each lane an element of a different transposed row, a
+       diagonal, and nothing realigns it.
+     - high
+     - The interface specification states the layout: row *q* is loaded
+       rotated by *q* lanes. The rotation advances with the step, ``net`` 2
+       reads rows and ``net`` 3 reads columns, one whole row of the matrix
+       or of its transpose per cycle.
+     - The model's self-test (every column of a skewed matrix, the wrap after
+       LANES steps, the specification's example) and testbench run
+       ``network`` (column and row reads by ``FMA`` and ``XFORM``). Pass at
+       2b2f51b.
+   * - R13
+     - With the core held in reset alone, ``issue_stall`` rose one edge
+       after ``rst_n`` fell, so at the first reset edge the core saw valid
+       without stall and counted an instruction that the slot dropped. The
+       first edge of a register reset did the same.
+     - high
+     - ``issue_stall`` is the OR of its register, the ``rst_n`` pin and the
+       register domain's reset flag. The pin-to-pin path is timed with the
+       port budgets against a virtual clock (runs/ record
+       issue-stall-01-constraints).
+     - Testbench run ``protocol``: a bench-wide assertion that no handshake
+       happens with ``rst_n`` low, and instructions held on the port across
+       each reset, accepted exactly once at the edge the specification
+       gives. Pass at 2b2f51b.
+   * - R14
+     - An AXI ready output raised at the last ``axi_clk`` edge before a core
+       reset still completes its access at the reset's first edge.
+     - low
+     - None in the logic: the port budgets leave no time for a path from the
+       ``rst_n`` pin to the ready outputs. The interface specification
+       states the outcome (the write or read completes, a clear of
+       ``FLAGS`` has no effect).
+     - Not covered by a directed test yet.
+
+Four further cases were checked against the design without a change:
+
+- Two small terms that each straddle the window's end, with a halfway
+  anchor. Rule 1 of the arithmetic plan moves both terms up whole when
+  neither is near, so their exact remainder decides the rounding. Run
+  ``r1_exact`` holds the case and its family in every mode.
+- An AXI write or a register reset during a transform. ``CTRL`` and
+  ``LANE_MASK`` are sampled once, at acceptance. Run ``protocol`` writes
+  both, and resets the register domain, in the middle of a 16-step
+  ``XFORM``.
+- A ``FLAGS`` clear lasting two core cycles. The clear is a toggle that the
+  core side turns into a pulse of one ``clk`` cycle, and a set in that cycle
+  wins. Run ``protocol`` times a flagged beat at w, w + 1 and w + 2 against
+  the clear.
+- The top's drop analysis with too little lane current. Sign-off loads each
+  lane with its own run's whole power (33.2 mW, 22.3 mW of it in the three
+  macros), as the power plan states.

@@ -91,16 +91,28 @@ stages as its first level. The three macros' clock pins are hung on the
 register tree after clock tree synthesis, so that the macros are clocked with
 the flops around them and not on a tree of their own.
 
-In the routed lane the tree has one LVT buffer ahead of the clock gates and
-two or three levels behind each gate, about 170 buffers for 3,559 flops. Each
-macro gets a clock buffer of its own beside its pins. It is fed from a nearby
-ungated net of the tree, and delay buffers go in front of it until the
-macro's clock arrives within 15 ps of the flops' mean. Sign-off reads a mean
-arrival of 188 ps at SS, 136 ps at TT and 107 ps at FF, counted from the
-lane's clock port with the port's driver, and 26 ps between the earliest and
-the latest flop. On late wires at SS the latest flop is about 205 ps behind
-the clock pin, so the lane misses its 180 ps budget at that corner, while TT
-(about 145 ps) and FF are within it.
+In the routed lane the clock pin drives five LVT buffers that feed the 27
+clock gates and the ungated flops, and two levels stand behind each gate,
+163 buffers for 3,559 flops. The tree is built for the large buffer of
+the top's tree that drives the lane's clock pin in the slot, so it has no
+root buffer of its own, and the integrator must drive the pin as strongly
+(BUFx16f or stronger). Each macro gets a clock buffer of its own beside its
+pins. It is fed from a nearby ungated net of the tree, and delay buffers go in
+front of it until the macro's clock arrives within 15 ps of the flops' mean.
+
+The first routed lane missed its 180 ps share by about 20 ps at SS, because
+the edge 5 to 8 groups of 390 to 980 flops each needed a third buffer level
+behind their single gate, and the tree builder balanced every other branch to
+them. Those stages now have a gate per multiplier array, per window half or
+per tree (see the lane's clock gates), so two levels serve every gate. With
+the tree built for the real driver and padded in finer steps (x2 and x3
+buffers), the project's clock check reads 175.1 ps from the lane's clock pin
+to its latest flop at SS on late wires, 108.9 ps at FF.
+
+Sign-off of the lane alone drives its clock port with the small port driver
+of its limits. It then reads a mean arrival of 257 ps at SS, 176 ps at TT and
+131 ps at FF, counted from the port with that driver, and 24 ps between the
+earliest and the latest flop.
 
 Lane ports are registered inside the lane, and port budgets are shared out
 across the lane boundary as 40% of the period inside the lane, 50% inside the

@@ -252,7 +252,8 @@ three macros are clocked by ``clk`` directly.
 
 Edges 5 to 8 hold 390 to 980 flops each, and behind one gate that many flops
 need a third buffer level, which set the lane's clock insertion. These stages
-therefore have several gates with the same enable, 28 gates in the lane:
+therefore have several gates with the same enable, and the lane has 27 gates
+in all:
 
 .. list-table::
    :header-rows: 1

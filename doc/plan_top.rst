@@ -114,11 +114,19 @@ input delay, 500 ps of output delay and 40 ps of uncertainty, or 85 ps. The
 other ports' delays count from a reference register at the mean clock
 arrival, and on this path that would charge the derates of our own 400 ps
 clock network at both ends (61 ps at SS, with no reconvergence credit), for
-setup and for hold alike, which leaves no window. So the constraints time it
-against a virtual clock of the same period with ideal arrivals at both ends,
-and cut only its copies against ``clk``. The two pins are 2.7 um apart on
-the west edge, and the path is an input buffer, one gate and an output
-buffer (52 ps at SS after routing).
+setup and for hold alike, which leaves no window. So the functional
+constraints time it against a virtual clock of the same period with ideal
+arrivals at both ends, and cut its copy against ``clk`` and the virtual
+clock's launch into registers. In scan shift every port has half the period,
+so the path is not timed there, where the ports carry no transfers. The two
+pins are 2.7 um apart on the west edge, and the path is an input buffer, one
+gate and an output buffer (52 ps at SS after routing).
+
+The stall register reaches ``issue_stall`` through the same gate, the
+shortest path from a strip register to a port. The layout puts two delay
+buffers on the register's output, because at FF the strip's flops arrive
+about 25 ps ahead of the lanes' and the flat timing of the slot takes the
+lanes' mean as the ports' reference.
 
 Network
 ~~~~~~~

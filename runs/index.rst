@@ -152,3 +152,48 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 221,433 cells all levels
+   * - `signoff-04-top-stall <signoff-04-top-stall.rst>`_
+     - 2b2f51b
+     - SIGNOFF FAIL on the stall path's constraints
+     - -94.0 (shift)
+     - -94.0
+     - +14.1
+     - 0
+     - 0
+     - top 6,113 synthesized cells
+   * - `issue-stall-01-constraints <issue-stall-01-constraints.rst>`_
+     - 2b2f51b to eb6492d, scratch copies
+     - routed top, seven constraint sets
+     - +30.7 on the path
+     - 0
+     - +16.1 FF on the path
+     - 0
+     - 0
+     - n/a
+   * - `clock-02-lane-gates <clock-02-lane-gates.rst>`_
+     - 0a5e55c, b51e751, scratch copies
+     - routed slot, clock check
+     - +22.6 (lane, flow)
+     - 0
+     - +13.7 FF
+     - 0
+     - 0
+     - 38,871 lane cells, lane tree 175.1 ps
+   * - `signoff-05-lane <signoff-05-lane.rst>`_
+     - 225b2ce
+     - SIGNOFF PASS
+     - +35.7
+     - 0
+     - +13.6 FF
+     - 0
+     - 0
+     - 38,871 cells, 54.9%
+   * - `signoff-06-top <signoff-06-top.rst>`_
+     - 225b2ce
+     - SIGNOFF FAIL on one exception item, a 'tool:' row
+     - +27.8
+     - 0
+     - +13.6 FF
+     - 0
+     - 0
+     - 220,422 cells all levels

@@ -59,3 +59,22 @@ proof:
 
 The lane-level mutant check was not run again after the new cases; its three
 survivors were run directly against all twelve runs, which still pass.
+
+Lane draw after the clock gate split
+------------------------------------
+
+The lane's whole sign-off at 225b2ce drew a new set and caught 27 of 30 over
+all modules and 19 of 20 in control logic. Three survivors are the ones
+above (lane 1, 5 and 92, the last two as the same trailing count and
+``load_valid_s2``). The fourth is new:
+
+- ``vfpu_round.sv:54``, ``u_real.u_round_low.msb[6]`` stuck at 0, in the
+  rounder of the FP16 low pair. The FP16 magnitude has 64 bits, so ``msb``
+  lies between 0 and 63 and bit 6 is set only for -1, the value for a zero
+  magnitude. Then ``biased`` only has to stay below 1, which it does either
+  way, and the rounded LSB is the larger of ``msb - 10`` and ``floor_lsb``.
+  In FP16 ``floor_lsb`` is at least 3 (the smallest result LSB lies three or
+  more places above the window's lowest bit, as the arithmetic plan derives
+  for rule 2), so it wins for -1 and for -65 alike.
+
+This one was reasoned from the RTL and was not simulated on its own.
