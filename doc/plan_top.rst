@@ -120,7 +120,7 @@ arrivals at both ends, and cut its copy against ``clk`` and the virtual
 clock's launch into registers. In scan shift every port has half the period,
 so the path is not timed there, where the ports carry no transfers. The two
 pins are 2.7 um apart on the west edge, and the path is an input buffer, one
-gate and an output buffer (52 ps at SS after routing).
+gate and an output buffer (57 ps at SS after routing).
 
 The stall register reaches ``issue_stall`` through the same gate, the
 shortest path from a strip register to a port. The layout puts two delay

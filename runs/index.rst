@@ -190,7 +190,7 @@ functional mode. "Ideal" means before the clock tree.
      - 38,871 cells, 54.9%
    * - `signoff-06-top <signoff-06-top.rst>`_
      - 225b2ce
-     - SIGNOFF FAIL on one exception item, a 'tool:' row
+     - SIGNOFF OPEN on one exception item, a 'tool:' row
      - +27.8
      - 0
      - +13.6 FF

@@ -1,5 +1,5 @@
-Top sign-off with the split lane and the stall constraints
-==========================================================
+Top sign-off with the split lane and the stall constraints: SIGNOFF OPEN
+========================================================================
 
 ``signoff run signoff/vfpu_slot.toml --record`` on the top rebuilt from
 commit 225b2ce, beside the lane's SIGNOFF PASS (signoff-05-lane), took 28
@@ -19,8 +19,13 @@ minutes. Every check passed except one item of the exception check:
 The failing item is the cut of the ``clk`` copy of ``rst_n`` to
 ``issue_stall``, which the slack check of this same run needs
 (issue-stall-01-constraints). Its 'tool:' rows went into signoff/pending while
-the run was under way, after it had read the list, so this run still says
-FAIL.
+the run was under way, after it had read the list, so this run still said
+FAIL. The whole run repeated on the same build at commit 602f2e7 gave the same
+figures and the verdict with the list read:
+
+.. code-block:: text
+
+    SIGNOFF OPEN vfpu_slot (not signed off): 28 passed; open: exceptions; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
