@@ -142,7 +142,10 @@ passed yet.
        ``rst_n`` pin to the ready outputs. The interface specification
        states the outcome (the write or read completes, a clear of
        ``FLAGS`` has no effect).
-     - Not covered by a directed test yet.
+     - Testbench run ``protocol``: a write of ``CTRL``, a read of ``FLAGS``
+       and a clear of ``FLAGS`` accepted at the reset's first edge, each with
+       its stated outcome, and a later access held off until after release.
+       Pass at the commit that added it.
 
 Four further cases were checked against the design without a change:
 

@@ -1183,6 +1183,103 @@ module vfpu_tb;
     write_register(ADDR_CTRL, 32'h0, 4'h1);
   endtask
 
+  // An access whose ready rose at the last axi_clk edge before a core reset
+  // is accepted at the first axi_clk edge of the reset and completes there.
+  // The access is a write of CTRL (0), a read of FLAGS (1) or a write of
+  // ones to FLAGS (2). With lead 1, rst_n is already low at the clk edge
+  // between the two axi_clk edges, so FLAGS is cleared before the read.
+  // An access of the other direction, first seen at the reset's first
+  // axi_clk edge, must wait for the release.
+  task automatic protocol_access_core_reset(input int access, input int unsigned lead);
+    localparam logic [31:0] OLD_CTRL = 32'h6;
+    localparam logic [31:0] NEW_CTRL = 32'h9;
+    localparam logic [31:0] LATE_CTRL = 32'hA;
+    localparam logic [7:0] OLD_FLAGS = FLAG_OVERFLOW | FLAG_INEXACT;
+    int unsigned accept_edge;
+    int unsigned start_edge;
+    int unsigned reset_edge;
+    int unsigned release_edge;
+    int unsigned first_low_edge;
+    int unsigned both_high_edge;
+    int unsigned timed_edge;
+    int unsigned late_edge;
+    logic [31:0] timed_data;
+    logic [31:0] late_data;
+    logic [1:0] timed_response;
+    logic [1:0] late_response;
+    logic [31:0] expected_ctrl;
+
+    // Known FLAGS and CTRL
+    write_register(ADDR_FLAGS, 32'hFF, 4'h1);
+    drive_issue(fma_instr(9, 9, 0, 2), accept_edge);
+    push_expect(expect_beat(complex32(FP32_INFINITY), OLD_FLAGS, ALL_LANES));
+    wait_all_beats();
+    write_register(ADDR_CTRL, OLD_CTRL, 4'h1);
+    expect_register(ADDR_FLAGS, {24'h0, OLD_FLAGS});
+    expect_register(ADDR_CTRL, OLD_CTRL);
+
+    // With P the axi_clk edge just passed, the timed access is driven after
+    // P + 2, its ready rises at P + 4 and it is accepted at P + 6, the first
+    // axi_clk edge with rst_n low. The other access is driven after P + 4,
+    // so P + 6 is the first edge that sees it.
+    wait_axi_point();
+    start_edge = edge_count;
+    fork
+      begin
+        case (access)
+          0: axi_write(ADDR_CTRL, NEW_CTRL, 4'h1, 0, timed_edge, timed_response);
+          1: axi_read(ADDR_FLAGS, 0, timed_edge, timed_data, timed_response);
+          default: axi_write(ADDR_FLAGS, 32'hFF, 4'h1, 0, timed_edge, timed_response);
+        endcase
+      end
+      begin
+        while (edge_count < start_edge + 5 - lead)
+          next_cycle();
+        reset_edge = edge_count + 1;
+        core_reset(10, 1'b0);
+        release_edge = edge_count + 1;
+      end
+      begin
+        wait_axi_point();
+        if (access == 1)
+          axi_write(ADDR_CTRL, LATE_CTRL, 4'h1, 0, late_edge, late_response);
+        else
+          axi_read(ADDR_FLAGS, 0, late_edge, late_data, late_response);
+      end
+    join
+
+    // First axi_clk edges with rst_n low and with both resets high again
+    first_low_edge = (reset_edge % 2 == start_edge % 2) ? reset_edge : reset_edge + 1;
+    both_high_edge = (release_edge % 2 == start_edge % 2) ? release_edge : release_edge + 1;
+    assert (first_low_edge == start_edge + 6 && reset_edge == first_low_edge - lead)
+      else fail($sformatf("core reset from edge %0d, first axi_clk edge %0d: timing not as planned",
+                          reset_edge, first_low_edge));
+    assert (timed_edge == first_low_edge)
+      else fail($sformatf("access with ready up before the core reset accepted at edge %0d, expected %0d",
+                          timed_edge, first_low_edge));
+    assert (late_edge == both_high_edge + 2)
+      else fail($sformatf("access first seen at edge %0d of a core reset accepted at %0d, expected %0d",
+                          first_low_edge, late_edge, both_high_edge + 2));
+    assert (timed_response === 2'b00 && late_response === 2'b00) else fail("response not OKAY");
+
+    // The read returns FLAGS as it was before the accepting edge
+    if (access == 1) begin
+      assert (timed_data === (lead == 0 ? {24'h0, OLD_FLAGS} : 32'h0))
+        else fail($sformatf("FLAGS read at the first axi_clk edge of a core reset returned %h", timed_data));
+      expect_register(ADDR_FLAGS, 32'h0);
+    end else begin
+      assert (late_data === 32'h0) else fail($sformatf("FLAGS after core reset %h", late_data));
+    end
+
+    case (access)
+      0: expected_ctrl = NEW_CTRL;
+      1: expected_ctrl = LATE_CTRL;
+      default: expected_ctrl = OLD_CTRL;
+    endcase
+    expect_register(ADDR_CTRL, expected_ctrl);
+    write_register(ADDR_CTRL, CTRL_RNE, 4'h1);
+  endtask
+
   // Core reset in mid-XFORM: the beats before it are checked, none after it
   task automatic protocol_xform_reset();
     int unsigned accept_edge;
@@ -1390,6 +1487,11 @@ module vfpu_tb;
     protocol_flag_clear(2, 1'b0, 8'hFF, FLAG_INEXACT);
     protocol_axi_reset();
     protocol_core_reset();
+    protocol_access_core_reset(0, 0);
+    protocol_access_core_reset(0, 1);
+    protocol_access_core_reset(1, 0);
+    protocol_access_core_reset(1, 1);
+    protocol_access_core_reset(2, 0);
     protocol_xform_reset();
     protocol_issue_core_reset(10);
     protocol_issue_core_reset(1);
