@@ -145,7 +145,7 @@ passed yet.
      - Testbench run ``protocol``: a write of ``CTRL``, a read of ``FLAGS``
        and a clear of ``FLAGS`` accepted at the reset's first edge, each with
        its stated outcome, and a later access held off until after release.
-       Pass at the commit that added it.
+       Pass at 69ed280.
 
 Four further cases were checked against the design without a change:
 
