@@ -58,3 +58,7 @@ the tree's five first buffers directly, since the tree was built for the
 top's strong driver (clock-02-lane-gates). The survivors are answered in
 mutants-01-survivors. The bench of this run is the one of 2b2f51b, with the
 new reset, register and flag checks.
+
+The whole run was repeated at commit af701c6, with the bench that adds the
+AXI access at the first edge of a core reset, on the same build: SIGNOFF PASS
+with the same figures, all twelve bench runs passing.

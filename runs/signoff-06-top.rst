@@ -56,3 +56,7 @@ figures and the verdict with the list read:
      - 29 of 30, 20 of 20
 
 The worst setup path is now the pin-to-pin path, against its 85 ps budget.
+
+Repeated once more at commit af701c6 with the newer bench, after the lane's
+repeat: SIGNOFF OPEN, the same figures, the exception item its one open
+item. CI passed from a clean checkout of af701c6 in 26 minutes.
