@@ -263,6 +263,6 @@ pictures:
 signoff:
 	$(MAKE) lane-gds lane-abstract
 	signoff run signoff/vfpu_lane.toml
-	$(MAKE) top-gds top-congestion
+	$(MAKE) top-gds top-congestion top-views
 	signoff run signoff/vfpu_slot.toml
 	$(MAKE) checks

@@ -45,12 +45,12 @@ CHECK_CLOCKS ?= $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),ideal,propagated)
 check_need = for file in $(1); do \
 	[ -s $$file ] || { echo "checks: FAIL input $$file is missing"; exit 1; }; done
 
-.PHONY: checks check-inputs check-flat-timing check-clock check-cells check-scan check-reset-x
+.PHONY: checks check-inputs check-flat-timing check-clock check-cells check-scan check-reset-x check-views
 
 # Every check runs, and the umbrella fails if any of them failed.
 checks:
 	@failed=""; \
-	for check in check-cells check-flat-timing check-clock check-scan check-reset-x; do \
+	for check in check-cells check-flat-timing check-clock check-scan check-reset-x check-views; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
@@ -180,4 +180,17 @@ check-reset-x: check-inputs $(CHECK_CELL_MODELS)
 		$(CHECK_SIM_MODELS) $(CHECK_LANE_NETLIST) checks/tb/reset_x_tb.sv,reset_x_tb,RESET PASS); \
 	$(call check_simulation,$(CHECKS_DIR)/reset/slot,+define+RESET_SLOT \
 		$(CHECK_SIM_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) checks/tb/reset_x_tb.sv,reset_x_tb,RESET PASS); \
+	exit $$status
+
+# Hand-off views: the lane's, which the top reads, and the slot's own, each
+# with one Liberty view a corner written in a session of its own
+# $(call check_views,DESIGN,DIR)
+check_views = $(call check_need,$(2)/$(1).lef $(foreach corner,SS TT FF,$(2)/$(1)_$(corner).lib)) && \
+	python3 checks/views.py --design $(1) --lef $(2)/$(1).lef \
+		$(foreach corner,SS TT FF,--lib $(corner)=$(2)/$(1)_$(corner).lib)
+
+check-views:
+	@status=0; \
+	( $(call check_views,vfpu_lane,$(ABSTRACT_DIR)) ) || status=1; \
+	( $(call check_views,vfpu_slot,$(TOP_VIEWS_DIR)) ) || status=1; \
 	exit $$status

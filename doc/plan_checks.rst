@@ -1,10 +1,11 @@
 The sign-off command judges each level on its own, so some targets of the
-specification are measured by five checks of our own in ``checks/``. Each
-reads the routed databases of both levels (``final.def``, ``final.v`` and
+specification are measured by six checks of our own in ``checks/``. The
+first five read the routed databases of both levels (``final.def``, ``final.v`` and
 ``final.spef`` of the lane and the top), prints a line for every figure and a
 PASS or FAIL line for every item, and exits non-zero when an item fails, an
-input is missing or a report cannot be read. ``make checks`` runs all five
-and fails if any of them failed.
+input is missing or a report cannot be read. The sixth reads the hand-off
+views written from them. ``make checks`` runs all six and fails if any of
+them failed.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +37,11 @@ and fails if any of them failed.
      - A four-state reset from an all-X start, of the lane alone and of the
        flat slot
      - No control output unknown after reset
+   * - ``check-views``
+     - The lane's views that the top reads, and the slot's own hand-off
+       views: a LEF and a Liberty view for each of SS, TT and FF
+     - Each view names its corner and has the LEF's pins; clock-to-output,
+       earliest and latest, grows from FF to TT to SS
 
 Flat timing
 ~~~~~~~~~~~
@@ -145,6 +151,19 @@ Note that with the inputs at 0 a valid pipeline clears itself within its own
 depth even without a reset, so this check shows the reset of state that holds
 itself (the AXI handshake state and the register-domain reset flag behind
 ``issue_stall``). The testbench's reset runs cover the valid pipelines.
+
+Views
+~~~~~
+
+``checks/views.py`` reads a level's LEF and its three Liberty views. A view
+written with several corners loaded takes the slow corner's clock-to-output
+into the fast view, which hides hold misses in the design that reads it, so
+each view is written in a session of its own and the check holds the
+earliest and the latest clock-to-output of each view below those of the
+next slower corner. It also fails on a view whose library name is not its
+corner's, on pins that differ from the LEF, on a file it cannot parse and on
+a view without clock-to-output arcs. Given the lane's SS view in place of
+its FF view it fails on the name and on both orderings.
 
 Inputs
 ~~~~~~

@@ -27,8 +27,8 @@ TOP_CTS_ENV = $(TOP_ENV) HTREE_TCL=$(HTREE_TCL) CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_S
 TOP_ROUTE_ENV = $(TOP_ENV) SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
 	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN)
 
-.PHONY: top-cts top-global-route top-route top-congestion top-final top-gds
-FLOW_TARGETS += top-gds top-congestion
+.PHONY: top-cts top-global-route top-route top-congestion top-final top-gds top-views
+FLOW_TARGETS += top-gds top-congestion top-views
 
 top-cts: $(TOP_DIR)/4_cts.odb
 top-global-route: $(TOP_DIR)/5_global_route.odb
@@ -83,3 +83,21 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def FORCE
 		--out $(TOP_DIR)/final_unmerged.gds && \
 		$(PYTHON_EXE) flow/merge_blocks.py --top-gds $(TOP_DIR)/final_unmerged.gds \
 		--block-gds $(LANE_GDS) --block vfpu_lane --out $@))
+
+# Hand-off views of the slot for the chip: LEF, and one timing view a corner
+# from the routed slot with extracted parasitics, each corner in a session
+# of its own, as for the lane's views
+TOP_VIEWS_DIR := $(TOP_DIR)/views
+TOP_VIEWS_SDC := flow/sdc/vfpu_slot.views.sdc
+TOP_VIEWS := $(TOP_VIEWS_DIR)/vfpu_slot.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_VIEWS_DIR)/vfpu_slot_$(corner).lib)
+
+top-views: $(TOP_VIEWS)
+
+$(TOP_VIEWS_DIR)/vfpu_slot.lef: $(TOP_VIEWS_DIR)/vfpu_slot_SS.lib
+
+$(TOP_VIEWS_DIR)/vfpu_slot_%.lib: $(TOP_DIR)/6_final.odb FORCE
+	$(shell mkdir -p $(TOP_DIR)/logs)
+	$(call stamped,$@,$(TOP_DIR)/6_final.odb $(ABSTRACT_VIEWS) $(TOP_VIEWS_SDC) flow/sdc/common.sdc \
+		flow/sdc/vfpu_slot.ports.sdc flow/views.tcl flow/corners.tcl, \
+		$(call run_logged,$(TOP_DIR)/logs/views_$*.log,env $(TOP_ENV) CORNER=$* \
+		VIEWS_DIR=$(TOP_VIEWS_DIR) VIEWS_SDC=$(TOP_VIEWS_SDC) $(PNR_RUN) flow/views.tcl))

@@ -1,4 +1,5 @@
-# Routed lane views for the top: LEF, and the timing view of CORNER
+# Routed views of a level (the lane for the top, the slot for the chip):
+# LEF, and the timing view of CORNER
 # One corner a session, because with several loaded the fast view takes
 # the slow clock-to-output and hides hold at the top.
 
