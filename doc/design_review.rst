@@ -64,7 +64,9 @@ passed yet.
      - high
      - Lane outline derived from the synthesized area at 52% utilization.
      - The floorplan check at placement (passes, 52.9% on the first placed
-       lane), and the outline goal at RTL freeze (open).
+       lane), and the outline stated at RTL freeze in the README (a lane of
+       146.772 x 72.630 um from the synthesized area at 52%, 52.0% at the
+       floorplan and 54.9% routed in ``make checks``).
    * - R7
      - A 60/40 split of the lane-boundary budget gave -80 ps flat with 100 ps
        of clock offset and 20 ps of OCV, while each level passed alone.
@@ -78,10 +80,11 @@ passed yet.
        the lane, 604 ps against 595 ps.
      - medium
      - LVT clock buffers and gates; 300 ps to the lane pin and 180 ps inside.
-     - The insertion and skew script on the routed flat design: 436.0 ps
-       and 34.6 ps at SS, with 250 to 261 ps to the lane pins and 175.1 ps
+     - The insertion and skew script on the routed flat design: 438.7 ps
+       and 36.9 ps at SS, with 253 to 264 ps to the lane pins and 175.1 ps
        inside each lane, after the lane's large gated groups were split
-       (runs/ records checks-01-first and clock-02-lane-gates).
+       (runs/ records checks-01-first, clock-02-lane-gates and
+       signoff-07-rebuild).
    * - R9
      - With a registered reset, an instruction captured at the first reset
        edge is accepted and lost, and a load in the first cycle after release

@@ -197,3 +197,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 220,422 cells all levels
+   * - `signoff-07-rebuild <signoff-07-rebuild.rst>`_
+     - 1352363 (lane), 13868e3 (top)
+     - SIGNOFF PASS lane, SIGNOFF OPEN top on the 'tool:' row
+     - +35.7 lane, +27.8 top
+     - 0
+     - +13.6 FF
+     - 0
+     - 0
+     - 38,871 lane cells, 220,422 all levels
