@@ -39,8 +39,8 @@ VERILATOR_LINT = $(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIG
 	-Wno-UNUSEDPARAM -Wno-MULTIDRIVEN --timing
 
 # Simulation
-SIM_RUN = $(SIM) sim --threads $(THREADS)
-SIM_VERILATE = $(SIM) verilate --build-threads $(THREADS)
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_VERILATE = $(SIM) verilate --build-jobs $(THREADS)
 
 # Place and route
 # Layout scripts are OpenROAD Tcl; flow/flow.mk runs them through PNR_RUN.
