@@ -218,6 +218,7 @@ clean:
 -include flow/backend.mk
 -include flow/top_backend.mk
 -include checks/checks.mk
+-include checks/survivors.mk
 
 .PHONY: flow
 flow: $(FLOW_TARGETS)
