@@ -78,3 +78,76 @@ above (lane 1, 5 and 92, the last two as the same trailing count and
   for rule 2), so it wins for -1 and for -65 alike.
 
 This one was reasoned from the RTL and was not simulated on its own.
+
+Side by side with the original lane
+-----------------------------------
+
+The arguments above were first backed by an experiment that was not kept.
+``make survivors`` (checks/survivors) now runs the original lane beside a
+patched copy for each mutant, on 210,000 operations in four jobs of seven
+stimulus phases: random FP32 and FP16, an addend on top in each format,
+FP16 products far apart with long runs of trailing zeros, FP16 pairs that
+cancel to zero, and loads with idle gaps, masked lanes and resets. For each
+mutant it counts the operations where the mutated signal differs
+("excited"), where the next register stage differs ("propagated") and where
+an output differs. Each patch states how it is held to the one instance that
+the draw named. Three mutants that are known to be observable serve as
+controls, and the run fails unless each of them is seen at the outputs. It
+also fails on a patch that no longer applies, on an unknown output of the
+original lane, and on a survivor that is never excited.
+
+The draws are those of signoff-07-rebuild: the lane's at 1352363 and the
+slot's at 13868e3.
+
+.. code-block:: text
+
+    mutant                operations  excited propagated mismatches  verdict
+    control_msb5              210000   134835     100288     101845  observed
+    control_near2_shared      210000    28819      14805          8  observed
+    control_near5             210000    63573      26193        314  observed
+    load_valid_s2             210000    97675          0          0  not observed
+    msb6_low                  210000    18661          0          0  not observed
+    near_reach1               210000    28819      13418          0  not observed
+    trail_pair0               210000    38136       2042          0  not observed
+    trail_pair1               210000    31164        578          0  not observed
+    survivors: PASS
+
+The run took about 100 seconds on four CPUs. What it showed, survivor by
+survivor:
+
+- ``vfpu_sum3.sv:255`` (lane survivor 1, near bit 2 inverted in ``v1 +
+  near``) holds as the draw made it. In the sign-off run's mutated netlist
+  that adder feeds only the subtraction of ``reach1``, and ``near_reach1``
+  changes just that use: 28,819 excitations, 13,418 changed edge-7
+  registers, no output difference. ``high1c`` starts from the same sum,
+  though, and a reading in which one adder feeds both is observable: with
+  the first product on top and both ar*br and cr past its near limit, rule 1
+  places cr by ``high1c``, cr moves four places against ar*br, and their sum
+  can turn sign. The side-by-side run found six such FP32 operations in
+  210,000, two of them with the addend from a register. Those two triples of
+  words now stand in ``r1_exact`` in every rounding mode, with and without
+  flush to zero and with both negations (commit b494f98), and with the
+  shared adder patched into the RTL that run fails with 24 mismatches. That
+  reading is the control ``control_near2_shared``. The lane's whole sign-off
+  after that commit still reports survivor 1, as the netlist reading
+  predicts.
+- The FP16 trailing counts hold. ``trail_pair1`` is the lane's survivor 5
+  (``zero[137]``, that is ``zero[1][9]``, inverted in the AND of line 26) and
+  ``trail_pair0`` the slot's survivor 7 (``value[467]``, that is the select
+  ``zero[2][5]`` of level 3, group 2, inverted as the condition of line 29).
+  The count changes the cut decision 578 and 2,042 times, always for
+  results that overflow, and no output changes.
+- ``msb[6]`` stuck at 0 in the low rounder (lane survivor 32) is excited
+  18,661 times and never reaches a register. The simpler reason: bit 6 is
+  set only for a zero magnitude, and then ``subnormal`` and ``tiny`` come
+  from ``magnitude_zero`` and the shifted word is zero for any shift, so
+  ``msb`` does not matter. The bound on ``floor_lsb`` given above holds only
+  for finite operands, since an infinite or NaN anchor gives 1, but those
+  results are special in any case.
+- ``load_valid_s2`` stuck at 1 (lane survivor 92) needs a second reason.
+  Besides rewriting the last load, the mutant also writes a load that
+  arrives while the lane's ``rst_s2_n`` is low, which the original lane
+  drops. The slot never sends one, because its load port gates each lane's
+  load valid with the same reset stage (``rst_stage1``). A run that sent
+  loads into a lane in reset, outside the slot's protocol, saw 16 mismatches
+  on ``b_out``.

@@ -5,7 +5,7 @@ module survivors_tb;
 
   // Copy 0 is the original lane. The others are patched copies whose
   // module names carry the mutant's name, written by run.py.
-  localparam int MUTANTS = 7;
+  localparam int MUTANTS = 8;
   localparam int COPIES = MUTANTS + 1;
   localparam int PHASES = 7;
   localparam int RESET_CYCLES = 12;
@@ -19,6 +19,7 @@ module survivors_tb;
   localparam int TRAIL_PAIR0 = 5;
   localparam int CONTROL_MSB5 = 6;
   localparam int CONTROL_NEAR5 = 7;
+  localparam int NEAR_REACH1 = 8;
 
   localparam int PHASE_RANDOM32 = 0;
   localparam int PHASE_RANDOM16 = 1;
@@ -29,15 +30,16 @@ module survivors_tb;
   localparam int PHASE_LOADS = 6;
 
   string mutant_name [COPIES] = '{"original", "control_near2_shared", "trail_pair1", "msb6_low",
-                                  "load_valid_s2", "trail_pair0", "control_msb5", "control_near5"};
+                                  "load_valid_s2", "trail_pair0", "control_msb5", "control_near5",
+                                  "near_reach1"};
   string excited_name [COPIES] = '{"", "u_real.g_order[1].reach1 >= 0", "u_real.g_trail16[1].u_trail_p1.count",
                                    "u_real.u_round_low.msb", "load_valid_s2",
                                    "u_real.g_trail16[0].u_trail_p1.count", "u_real.u_round_low.msb",
-                                   "u_real.g_order[1].reach1 >= 0"};
+                                   "u_real.g_order[1].reach1 >= 0", "u_real.g_order[1].reach1 >= 0"};
   string propagated_name [COPIES] = '{"", "u_real edge-7 registers", "u_real edge-7 registers",
                                       "u_real.u_round_low result and flags", "register file words",
                                       "u_real edge-7 registers", "u_real.u_round_low result and flags",
-                                      "u_real edge-7 registers"};
+                                      "u_real edge-7 registers", "u_real edge-7 registers"};
   string phase_name [PHASES] = '{"random32", "random16", "near32", "near16", "trail16", "zero16", "loads"};
 
   typedef struct {
@@ -113,6 +115,7 @@ module survivors_tb;
   `SURVIVORS_LANE(vfpu_lane_trail_pair0, u_trail_pair0, TRAIL_PAIR0)
   `SURVIVORS_LANE(vfpu_lane_control_msb5, u_control_msb5, CONTROL_MSB5)
   `SURVIVORS_LANE(vfpu_lane_control_near5, u_control_near5, CONTROL_NEAR5)
+  `SURVIVORS_LANE(vfpu_lane_near_reach1, u_near_reach1, NEAR_REACH1)
 
   initial begin
     clk = 1'b0;
@@ -592,6 +595,10 @@ module survivors_tb;
     `COUNT(excited[CONTROL_NEAR2_SHARED], stage7, u_original.u_cfma.u_real.g_order[1].reach1 >= 0,
            u_control_near2_shared.u_cfma.u_real.g_order[1].reach1 >= 0)
     `COUNT(propagated[CONTROL_NEAR2_SHARED], window, `WINDOW_S7(u_original), `WINDOW_S7(u_control_near2_shared))
+
+    `COUNT(excited[NEAR_REACH1], stage7, u_original.u_cfma.u_real.g_order[1].reach1 >= 0,
+           u_near_reach1.u_cfma.u_real.g_order[1].reach1 >= 0)
+    `COUNT(propagated[NEAR_REACH1], window, `WINDOW_S7(u_original), `WINDOW_S7(u_near_reach1))
 
     `COUNT(excited[CONTROL_NEAR5], stage7, u_original.u_cfma.u_real.g_order[1].reach1 >= 0,
            u_control_near5.u_cfma.u_real.g_order[1].reach1 >= 0)
