@@ -238,6 +238,7 @@ ci:
 	$(MAKE) equiv-lane-placed
 	$(MAKE) lane-early
 	$(MAKE) top-early
+	$(MAKE) survivors
 
 # Layout pictures
 # Placed cells of the lane and the slot, drawn from the DEFs of PICTURE_STAGE
