@@ -68,3 +68,26 @@ and 175.1 ps inside each lane, where the README gave 436.0 ps, 34.6 ps and
 digit with that run, so the top's layout is the same. We did not find which
 earlier database the older clock figures came from. The README now gives
 this run's figures.
+
+With the near-limit cases in the bench
+--------------------------------------
+
+Commit b494f98 added the near-limit cases to ``r1_exact`` (runs/ record
+mutants-01-survivors), so both levels were signed off again, whole and with
+``--record``. The lane gave SIGNOFF PASS in 16 minutes with every recorded
+figure unchanged. Its mutant draw is the same and the same four mutants
+survive, since the adder mutant at ``vfpu_sum3.sv:255`` changes ``reach1``
+alone in the command's netlist. The top gave SIGNOFF OPEN in 26 minutes,
+again with its one exception item open and every recorded figure unchanged,
+and its one survivor is the same.
+
+.. code-block:: text
+
+    SIGNOFF PASS vfpu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN vfpu_slot (not signed off): 28 passed; open: exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+
+Coverage is 305 of 306 lines and 187 of 188 branches at the lane. The line
+left is ``rtl/lane/vfpu_lane.sv:230``, the lane's decode of micro-op
+``csel`` 3 as "no addend". The issue unit sends ``csel`` 2 for both "no
+addend" codes of the instruction, so the line cannot be reached through the
+slot, where the bench drives the lane. No test covers it.
