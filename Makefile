@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
@@ -61,10 +61,11 @@ endef
 # $(call run_logged,LOG,COMMAND)
 run_logged = { $(2); } > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: help cells synth-lane synth-top synth equiv-lane equiv-lane-placed equiv-top lint sim clean ci FORCE
+.PHONY: all help cells synth-lane synth-top synth equiv-lane equiv-lane-placed equiv-top lint sim clean ci FORCE
 FORCE:
 
 help:
+	@echo "make             both levels to GDS, the views and make checks"
 	@echo "make cells       restricted cell list (build/cells)"
 	@echo "make lint        lint both levels"
 	@echo "make sim         testbench runs on the RTL (TB_RUNS)"
@@ -222,6 +223,10 @@ clean:
 
 .PHONY: flow
 flow: $(FLOW_TARGETS)
+
+# Every layout result from the committed sources, then the project's checks
+all: flow
+	$(MAKE) checks
 
 # Continuous integration
 # The reference model's self-test, the sign-off command's function checks on
