@@ -50,10 +50,11 @@ its outline on every side), rounds the core height to whole rows of 0.27 um
 and then sets the core width to the sites that the area needs. The
 utilization at the floorplan therefore comes out at 52.0%.
 
-The present lane netlist has 36,031 cells. With its 3,536 flops counted as
+The present lane netlist has 35,813 cells. With its 3,536 flops counted as
 scan flops that is 4,537 um2 of cells, 58 um2 of taps and 702 um2 of macros,
-so the core needs 10,187 um2. The lane comes out at 146.77 x 72.63 um, with
-a core of 144.61 x 70.47 um (10,191 um2).
+so the core needs 10,186 um2. The lane comes out at 146.72 x 72.63 um, with
+a core of 144.56 x 70.47 um (10,187 um2). At RTL freeze, with 36,031 cells,
+it was one site wider.
 
 The slot then follows on the 0.192 um grid. The lane pitch is the lane plus
 12 um, rounded down to the grid, so the channels come out a little under

@@ -79,7 +79,7 @@ macro. The figures below are the estimate we sized the straps with, not a
 result.
 
 We take a lane at about 29 mW (20 mW of logic, a planning figure, and 9 mW in
-its macros) spread over its core of 10,191 um2, which is 2.85 uW/um2 or
+its macros) spread over its core of 10,187 um2, which is 2.85 uW/um2 or
 4.1 uA/um2 at 0.7 V, and the platform's wire resistance per micron of each
 layer (about 70, 19 and 12 ohm/um for minimum-width M1/M2, M5 and M6, and
 12.5 ohm/um on M7), scaled to the strap width. A segment fed at both ends
