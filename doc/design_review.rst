@@ -64,9 +64,9 @@ passed yet.
      - high
      - Lane outline derived from the synthesized area at 52% utilization.
      - The floorplan check at placement (passes, 52.9% on the first placed
-       lane), and the outline stated at RTL freeze in the README (a lane of
-       146.718 x 72.630 um from the synthesized area at 52%, 52.0% at the
-       floorplan and 54.9% routed in ``make checks``).
+       lane), and the outline stated at RTL freeze in the README. The lane
+       is now 146.718 x 72.630 um from the synthesized area at 52%, with
+       52.0% at the floorplan and 54.9% routed in ``make checks``.
    * - R7
      - A 60/40 split of the lane-boundary budget gave -80 ps flat with 100 ps
        of clock offset and 20 ps of OCV, while each level passed alone.
