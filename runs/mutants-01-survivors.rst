@@ -105,6 +105,7 @@ slot's at 13868e3.
     control_msb5              210000   134835     100288     101845  observed
     control_near2_shared      210000    28819      14805          8  observed
     control_near5             210000    63573      26193        314  observed
+    csel3_as_none             210000     4589          0          0  not observed
     load_valid_s2             210000    97675          0          0  not observed
     msb6_low                  210000    18661          0          0  not observed
     near_reach1               210000    28819      13418          0  not observed
@@ -144,6 +145,14 @@ survivor:
   ``msb`` does not matter. The bound on ``floor_lsb`` given above holds only
   for finite operands, since an infinite or NaN anchor gives 1, but those
   results are special in any case.
+- ``csel3_as_none`` is no mutant of the draw. It answers the one line that
+  the bench leaves uncovered, the lane's decode of micro-op ``csel`` 3
+  (``vfpu_lane.sv:230``), which the slot never sends. The copy turns
+  ``csel`` 3 into ``csel`` 2 at the lane's input, and the stimulus sends
+  ``csel`` 3 in 4,589 operations with no difference in the addend, so
+  ``csel`` 3 gives exactly what ``csel`` 2 gives, which the bench checks
+  against the model. With ``csel`` 3 turned into 0 instead, the harness
+  fails with 1,353 mismatches in 56,000 operations.
 - ``load_valid_s2`` stuck at 1 (lane survivor 92) needs a second reason.
   Besides rewriting the last load, the mutant also writes a load that
   arrives while the lane's ``rst_s2_n`` is low, which the original lane

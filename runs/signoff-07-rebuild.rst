@@ -90,4 +90,6 @@ Coverage is 305 of 306 lines and 187 of 188 branches at the lane. The line
 left is ``rtl/lane/vfpu_lane.sv:230``, the lane's decode of micro-op
 ``csel`` 3 as "no addend". The issue unit sends ``csel`` 2 for both "no
 addend" codes of the instruction, so the line cannot be reached through the
-slot, where the bench drives the lane. No test covers it.
+slot, where the bench drives the lane. ``make survivors`` now drives the lane
+directly with ``csel`` 3 and finds it equal to ``csel`` 2 (runs/ record
+mutants-01-survivors).

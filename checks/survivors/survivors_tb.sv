@@ -5,7 +5,7 @@ module survivors_tb;
 
   // Copy 0 is the original lane. The others are patched copies whose
   // module names carry the mutant's name, written by run.py.
-  localparam int MUTANTS = 8;
+  localparam int MUTANTS = 9;
   localparam int COPIES = MUTANTS + 1;
   localparam int PHASES = 7;
   localparam int RESET_CYCLES = 12;
@@ -20,6 +20,7 @@ module survivors_tb;
   localparam int CONTROL_MSB5 = 6;
   localparam int CONTROL_NEAR5 = 7;
   localparam int NEAR_REACH1 = 8;
+  localparam int CSEL3_AS_NONE = 9;
 
   localparam int PHASE_RANDOM32 = 0;
   localparam int PHASE_RANDOM16 = 1;
@@ -31,15 +32,17 @@ module survivors_tb;
 
   string mutant_name [COPIES] = '{"original", "control_near2_shared", "trail_pair1", "msb6_low",
                                   "load_valid_s2", "trail_pair0", "control_msb5", "control_near5",
-                                  "near_reach1"};
+                                  "near_reach1", "csel3_as_none"};
   string excited_name [COPIES] = '{"", "u_real.g_order[1].reach1 >= 0", "u_real.g_trail16[1].u_trail_p1.count",
                                    "u_real.u_round_low.msb", "load_valid_s2",
                                    "u_real.g_trail16[0].u_trail_p1.count", "u_real.u_round_low.msb",
-                                   "u_real.g_order[1].reach1 >= 0", "u_real.g_order[1].reach1 >= 0"};
+                                   "u_real.g_order[1].reach1 >= 0", "u_real.g_order[1].reach1 >= 0",
+                                   "csel_s5"};
   string propagated_name [COPIES] = '{"", "u_real edge-7 registers", "u_real edge-7 registers",
                                       "u_real.u_round_low result and flags", "register file words",
                                       "u_real edge-7 registers", "u_real.u_round_low result and flags",
-                                      "u_real edge-7 registers", "u_real edge-7 registers"};
+                                      "u_real edge-7 registers", "u_real edge-7 registers",
+                                      "addend_fixed_s6"};
   string phase_name [PHASES] = '{"random32", "random16", "near32", "near16", "trail16", "zero16", "loads"};
 
   typedef struct {
@@ -116,6 +119,7 @@ module survivors_tb;
   `SURVIVORS_LANE(vfpu_lane_control_msb5, u_control_msb5, CONTROL_MSB5)
   `SURVIVORS_LANE(vfpu_lane_control_near5, u_control_near5, CONTROL_NEAR5)
   `SURVIVORS_LANE(vfpu_lane_near_reach1, u_near_reach1, NEAR_REACH1)
+  `SURVIVORS_LANE(vfpu_lane_csel3_as_none, u_csel3_as_none, CSEL3_AS_NONE)
 
   initial begin
     clk = 1'b0;
@@ -619,6 +623,10 @@ module survivors_tb;
     `COUNT(excited[CONTROL_MSB5], round_fp16, u_original.u_cfma.u_real.u_round_low.msb,
            u_control_msb5.u_cfma.u_real.u_round_low.msb)
     `COUNT(propagated[CONTROL_MSB5], round_fp16, `ROUND_LOW(u_original), `ROUND_LOW(u_control_msb5))
+
+    `COUNT(excited[CSEL3_AS_NONE], u_original.valid_s5 === 1'b1, u_original.csel_s5, u_csel3_as_none.csel_s5)
+    `COUNT(propagated[CSEL3_AS_NONE], u_original.valid_s6 === 1'b1, u_original.addend_fixed_s6,
+           u_csel3_as_none.addend_fixed_s6)
 
     `COUNT(excited[LOAD_VALID_S2], outputs_known, u_original.load_valid_s2, u_load_valid_s2.load_valid_s2)
     regfile_differs = 1'b0;
