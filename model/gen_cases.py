@@ -576,26 +576,24 @@ def r1_exact():
 # places off found these words: the two small terms then meet at the wrong
 # offset and the rounding of the sum turns.
 NEAR_LIMIT_WORDS = [
-    (0x2E80000000416FC1, 0x41E40330BFDB09E0, 0x199CE5C680100001),
-    (0xB900000098F261C2, 0x4B84000039014AB0, 0xD4BEC5A092083AAF),
+    ((0x2E80000000416FC1, 0x41E40330BFDB09E0, 0x199CE5C680100001), dict(neg_p=1)),
+    ((0xB900000098F261C2, 0x4B84000039014AB0, 0xD4BEC5A092083AAF), dict(neg_c=1)),
 ]
 
 
 def near_limit(program):
     program.comment('small terms past the near limit of the top product, the same words in every lane')
     operands = []
-    for index, words in enumerate(NEAR_LIMIT_WORDS):
+    for index, (words, controls) in enumerate(NEAR_LIMIT_WORDS):
         for operand, word in enumerate(words):
             program.load(3 * index + operand, [word] * LANES)
-        operands.append(dict(ra=3 * index, rb=3 * index + 1, rc=3 * index + 2))
+        operands.append((dict(ra=3 * index, rb=3 * index + 1, rc=3 * index + 2), controls))
     program.idle(2)
-    sign_controls = [{}, dict(neg_p=1), dict(neg_c=1), dict(neg_p=1, neg_c=1)]
-    for ftz in (0, 1):
-        for rm in (RNE, RTZ, RDN, RUP):
-            program.ctrl(rm, ftz)
-            for fields in operands:
-                for controls in sign_controls:
-                    program.fma(**fields, **controls)
+    for rm in (RNE, RTZ, RDN, RUP):
+        program.ctrl(rm)
+        for fields, controls in operands:
+            program.fma(**fields)
+            program.fma(**fields, **controls)
 
 
 # Random programs

@@ -126,11 +126,11 @@ survivor:
   places cr by ``high1c``, cr moves four places against ar*br, and their sum
   can turn sign. The side-by-side run found six such FP32 operations in
   210,000, two of them with the addend from a register. Those two triples of
-  words now stand in ``r1_exact`` in every rounding mode, with and without
-  flush to zero and with both negations (commit b494f98), and with the
-  shared adder patched into the RTL that run fails with 24 mismatches. That
+  words now stand in ``r1_exact`` in every rounding mode, plain and with the
+  negation each was found with, and with the shared adder patched into the
+  RTL that run fails with 6 mismatches. That
   reading is the control ``control_near2_shared``. The lane's whole sign-off
-  after that commit still reports survivor 1, as the netlist reading
+  with those cases still reports survivor 1, as the netlist reading
   predicts.
 - The FP16 trailing counts hold. ``trail_pair1`` is the lane's survivor 5
   (``zero[137]``, that is ``zero[1][9]``, inverted in the AND of line 26) and

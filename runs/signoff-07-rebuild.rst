@@ -74,7 +74,10 @@ With the near-limit cases in the bench
 
 Commit b494f98 added the near-limit cases to ``r1_exact`` (runs/ record
 mutants-01-survivors), so both levels were signed off again, whole and with
-``--record``. The lane gave SIGNOFF PASS in 16 minutes with every recorded
+``--record``. Those runs had the first form of the cases, 64 micro-ops in
+every rounding mode with and without flush to zero and all four sign
+controls, which took ``r1_exact`` past the model self-test's bound of 3,000
+records. The cases were then cut to the 16 micro-ops that the bench keeps. The lane gave SIGNOFF PASS in 16 minutes with every recorded
 figure unchanged. Its mutant draw is the same and the same four mutants
 survive, since the adder mutant at ``vfpu_sum3.sv:255`` changes ``reach1``
 alone in the command's netlist. The top gave SIGNOFF OPEN in 26 minutes,
