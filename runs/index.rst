@@ -198,7 +198,7 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 220,422 cells all levels
    * - `signoff-07-rebuild <signoff-07-rebuild.rst>`_
-     - 1352363 (lane), 13868e3 (top), again at 114616b (lane) and 184a615 (top)
+     - 1352363 (lane), 13868e3 (top), again at 114616b (lane) and 184a615 (top), and both at 4ff4ec4
      - SIGNOFF PASS lane, SIGNOFF OPEN top on the 'tool:' row
      - +35.7 lane, +27.8 top
      - 0

@@ -96,3 +96,8 @@ addend" codes of the instruction, so the line cannot be reached through the
 slot, where the bench drives the lane. ``make survivors`` now drives the lane
 directly with ``csel`` 3 and finds it equal to ``csel`` 2 (runs/ record
 mutants-01-survivors).
+
+With the cases cut to 16 micro-ops (commit 4ff4ec4) both levels ran whole
+once more: the lane SIGNOFF PASS in 17 minutes and the top SIGNOFF OPEN in
+25, with the same open item, the same survivors and every recorded figure
+unchanged. ``make checks`` at the same commit passed with the figures above.
