@@ -55,6 +55,14 @@ lanes by up to 126 ps. With chains that start and end near the west edge the
 view asks 55 to 110 ps and gives 145 to 275 ps, the top meets the paths, and
 no exception is needed.
 
+The shift mode has one exception, the path from ``rst_n`` to
+``issue_stall``. With half of the 10 ns period outside the slot at each of
+its ends it has no time at all. It starts and ends at ports, so no register
+of the slot captures it, and the core does not read ``issue_stall`` while
+``scan_en`` is high (see the interface's scan section). No value on that path
+is sampled in this mode, so it is false there. Every register path keeps its
+shift timing.
+
 .. list-table:: Chains
    :header-rows: 1
 
