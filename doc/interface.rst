@@ -386,7 +386,7 @@ Registers
 All registers are 32 bits wide at word addresses. Reads of other addresses,
 an address with either of its two low bits set among them, return 0 and writes
 to them are ignored. Unused register bits read as 0, and writes to ``ID``
-are ignored. Bytes whose ``s_axi_wstrb`` bit is clear are not written, and
+and ``STATUS`` are ignored. Bytes whose ``s_axi_wstrb`` bit is clear are not written, and
 since every field lies in byte 0, ``s_axi_wstrb[0]`` alone decides whether a
 write changes a register.
 
@@ -419,13 +419,95 @@ write changes a register.
    * - 0x0C
      - ``ID``
      - read
-     - 0x5646_01xx
-     - [7:0] LANES, [15:8] version 1, [31:16] 0x5646.
+     - 0x5646_02xx
+     - [7:0] LANES, [15:8] version 2, [31:16] 0x5646.
+   * - 0x10
+     - ``STATUS``
+     - read
+     - see `Status`_
+     - [0] ``busy``, an accepted instruction still has a beat to put on the
+       result port (see `Status`_).
 
 ``CTRL`` and ``LANE_MASK`` are in the ``axi_clk`` domain and are reset by
 ``axi_rst_n`` alone. ``FLAGS`` is in the ``clk`` domain, gathered by result
 collection at the edge where a beat is put on the result port, and is reset by
 ``rst_n`` alone.
+
+The version in ``ID`` names the register map. Release 1.0 of the slot has
+version 1 and no ``STATUS``, so address 0x10 reads 0 there. Release 1.1 has
+version 2 and adds ``STATUS``. With 6 lanes ``ID`` reads 0x5646_0106 in
+release 1.0 and 0x5646_0206 in release 1.1.
+
+Status
+------
+
+``STATUS.busy`` lets an AXI master that reads ``FLAGS``, or that is about to
+write ``CTRL`` or ``LANE_MASK``, find out whether every instruction accepted
+so far has put all of its beats on the result port. ``busy`` is high while the
+sequencer holds a micro-op and while a micro-op is on its way from issue to
+the result port register. It is not a register of its own. Like ``FLAGS`` it
+belongs to the ``clk`` domain, and a read returns its value from the ``clk``
+cycle that ends at the accepting ``axi_clk`` edge, which is also a ``clk``
+edge.
+
+Take an instruction accepted at edge e that has K micro-ops: K = 1 for an
+``FMA`` and K = 3S for an ``XFORM`` of S steps. Its last beat is put on the
+result port at edge e + K + 9 and sampled by the core at edge e + K + 10 (see
+`Results`_). With no other instruction in flight, ``busy`` rises after edge e
+and falls after edge e + K + 9. A read accepted at edge A then returns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Read accepted at edge A
+     - ``busy``
+     - Reason
+   * - A <= e
+     - 0
+     - The instruction is not yet counted at the edge that accepts it.
+   * - e + 1 <= A <= e + K + 9
+     - 1
+     - At A = e + K + 9 the last beat is being put on the port.
+   * - A >= e + K + 10
+     - 0
+     - The last beat was on the port by the cycle that ends at A.
+
+For example, a single ``FMA`` accepted at edge e reads busy from e + 1 to
+e + 10. A stream of ``FMA`` instructions accepted at every edge from e to
+e + n - 1 keeps ``busy`` high from e + 1 until its last beat at e + n + 9,
+and a read at e + n + 10 returns 0. An ``XFORM`` of 2 steps accepted at edge
+e has its beats at e + 10 to e + 15, and reads return 1 from e + 1 to e + 15.
+An instruction accepted at e + 3S, right behind an ``XFORM``, keeps ``busy``
+high without a gap. Reads are accepted only at ``axi_clk`` edges, which are
+every other edge, so a master sees at most one of two neighbouring edges in
+these tables. No-operation instructions have no micro-op and leave ``busy``
+alone.
+
+A core reset that begins at edge R0 clears the sequencer at R0, and the
+micro-ops of an ``XFORM`` that were still to be expanded are dropped and no
+longer counted. Micro-ops issued before R0 keep moving and are counted until
+the edge at which their beat is put on the port, or would have been had
+``rst_n`` been high there (a beat is dropped at an edge with ``rst_n`` low).
+The last of them, issued at R0 - 1, is therefore counted by reads accepted up
+to edge R0 + 9, and its beat is dropped if the reset lasts 10 edges or more.
+
+After a core reset of L edges, ``rst_n`` is first high again at edge
+r = R0 + L, and the first access can be accepted at r + 2 if r is an
+``axi_clk`` edge and at r + 3 otherwise (see `Resets`_). That first read
+shows work from before the reset only if it comes no later than R0 + 9, which
+takes L <= 7 (L <= 6 when r is an ``axi_clk`` edge). After a core reset of 8
+edges or more it returns 0, unless an instruction was accepted after the
+release and before the read's accepting edge, which can happen because
+instructions are accepted from r + 1.
+
+A register reset leaves ``busy`` alone, since it stops no micro-op. An
+instruction accepted at the register reset's first ``axi_clk`` edge, or
+before it, is still counted by the first read after the register reset if its
+last beat comes late enough. For example, an ``XFORM`` of 16 steps
+accepted at that edge keeps ``busy`` high for 57 edges. So ``STATUS`` has no
+reset value of its own, and reads 0 after a reset only once the work in
+flight has drained.
 
 AXI4-Lite slave
 ---------------
@@ -444,12 +526,18 @@ third ``axi_clk`` edge.
 The ready outputs come from ``axi_clk`` registers. They are low in every
 ``axi_clk`` cycle that follows an ``axi_clk`` edge at which ``rst_n`` or
 ``axi_rst_n`` was low, so an access is accepted only if both resets were high at
-the ``axi_clk`` edge before it. As AXI requires, the master holds its valid
+the ``axi_clk`` edge before it. The register domain sees ``rst_n`` only at
+``axi_clk`` edges, so a core reset that spans no ``axi_clk`` edge (one edge
+between two ``axi_clk`` edges) leaves the ready outputs and the accesses
+alone. As AXI requires, the master holds its valid
 outputs low while ``axi_rst_n`` is low.
 
 An access whose ready output rose at the last ``axi_clk`` edge before a core
 reset is still accepted at the reset's first ``axi_clk`` edge, and completes
-with its response. A write there reaches ``CTRL`` or ``LANE_MASK``, which the
+with its response. That edge is the reset's first edge R0 when R0 is an
+``axi_clk`` edge, and R0 + 1 otherwise. In the second case the core domain
+has already seen one edge of the reset, so a read there returns ``FLAGS`` as
+cleared (0), and ``STATUS`` as `Status`_ gives for R0 + 1. A write there reaches ``CTRL`` or ``LANE_MASK``, which the
 core reset leaves alone, a clear of ``FLAGS`` has no effect because ``FLAGS``
 is being reset, and a read returns the value before that edge. The ready
 outputs can't follow ``rst_n`` within the cycle, because the port budgets
@@ -552,6 +640,20 @@ the register file.
        on are not touched. A write of ``FLAGS`` with ``s_axi_wstrb[0]`` low
        clears nothing.
      - ``protocol`` (beats at w, w + 1 and w + 2), ``flags``
+   * - Read of ``STATUS`` and an instruction accepted at the same edge
+     - The read returns ``busy`` as it stood before the edge, so the
+       instruction is not counted. A read at the next ``axi_clk`` edge
+       counts it.
+     - ``status``
+   * - Read of ``STATUS`` and the last beat of the work in flight
+     - A read at the edge that puts the last beat on the port returns 1, and
+       a read at the edge after it returns 0. Only one of the two is an
+       ``axi_clk`` edge.
+     - ``status`` (both parities of the last beat's edge)
+   * - Write of ``STATUS`` or ``ID``
+     - Ignored, with an OKAY response, and a read of the same register at
+       the same edge is not affected.
+     - ``status``, ``protocol``
    * - Read of ``FLAGS`` and a flagged beat at the same edge
      - The read returns ``FLAGS`` as it stood before the edge, so the
        beat's flags appear only in a later read.
@@ -593,6 +695,23 @@ the register file.
        low. An instruction held on the port through a core reset is
        accepted once, at edge r + 1 after the release edge r.
      - ``protocol`` (core resets of 10 edges and of 1 edge)
+   * - Core reset while ``STATUS`` shows work in flight
+     - The sequencer is cleared at the reset's first edge and the rest of
+       an expanding ``XFORM`` is dropped. Issued micro-ops are counted until
+       their beat edge, and beats at edges with ``rst_n`` low are dropped.
+       A read accepted at the reset's first ``axi_clk`` edge returns the value
+       before it. The first read after a reset of 8 edges or more returns
+       0, or 1 if an instruction was accepted after the release and before
+       the read's edge. After shorter resets it can still show the micro-ops
+       issued before the reset (see `Status`_).
+     - ``status`` (core resets of 2, 6, 7, 8 and 10 edges starting at both
+       parities against ``axi_clk``, in the middle of an ``XFORM`` and of an
+       ``FMA`` stream, and the first read after each)
+   * - Register reset while ``STATUS`` shows work in flight
+     - ``busy`` is not affected. The first read after the reset returns it
+       as usual.
+     - ``status`` (register reset in the middle of an ``XFORM``, and the
+       first read after it)
    * - The two resets against each other
      - The order is free. Each reset may be asserted and released while the
        other domain runs, and each acts as `Resets`_ gives.
@@ -617,20 +736,21 @@ first transfer accepted after it.
    * - ``rst_n`` alone
      - Refuses instructions and loads, holds ``result_valid`` low and
        ``issue_stall`` high, clears the sequencer, the forwarding registers,
-       the accumulators and ``FLAGS``, and holds the AXI ready outputs low.
+       the accumulators and ``FLAGS``, and holds the AXI ready outputs low
+       after every ``axi_clk`` edge at which it is low.
        Micro-ops accepted before the reset keep moving, but no beat is put on
        the result port at an edge where ``rst_n`` is low. A reset held for at
-       least 10 edges therefore clears everything in flight. A load accepted
-       before the reset is still written. The register files, ``CTRL`` and
-       ``LANE_MASK`` keep their contents.
+       least 10 edges therefore clears everything in flight, and with it
+       ``STATUS.busy``. A load accepted before the reset is still written.
+       The register files, ``CTRL`` and ``LANE_MASK`` keep their contents.
    * - ``axi_rst_n`` alone
      - Returns ``CTRL`` and ``LANE_MASK`` to their reset values, drops any
        pending write response or read data, and holds the AXI ready outputs
        low. The issue port refuses instructions and ``issue_stall`` is high
        from the cycle after the first ``axi_clk`` edge at which ``axi_rst_n``
        is low. An instruction accepted at that edge, and every instruction
-       already accepted, finishes with the values it sampled. Loads, results
-       and ``FLAGS`` are not affected.
+       already accepted, finishes with the values it sampled. Loads, results,
+       ``FLAGS`` and ``STATUS.busy`` are not affected.
    * - Both
      - Both of the above.
 
@@ -638,5 +758,7 @@ After a reset ends, a load can be accepted at the first edge at which
 ``rst_n`` is high (edge r). ``issue_stall`` falls after edge r, so an
 instruction can be accepted from edge r + 1. After ``axi_rst_n`` is first
 high at ``axi_clk`` edge a, ``issue_stall`` falls after edge a + 1 and an
-instruction can be accepted from edge a + 2. An AXI access can be accepted from
-the ``axi_clk`` edge after the first one at which both resets are high.
+instruction can be accepted from edge a + 2. After a reset that spans an
+``axi_clk`` edge, an AXI access can be accepted from the ``axi_clk`` edge
+after the first one at which both resets are high. Reset lengths are counted
+in ``clk`` edges, so a register reset always spans an even number of them.
