@@ -223,13 +223,17 @@ clean:
 -include checks/checks.mk
 -include checks/survivors.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: flow
 flow: $(FLOW_TARGETS)
 
-# Every layout result from the committed sources, then the project's checks
+# Every layout result from the committed sources, release 1.1's ECO, then
+# the project's checks on both releases
 all: flow
+	$(MAKE) eco-gds eco-views
 	$(MAKE) checks
+	$(MAKE) eco-checks
 
 # Continuous integration
 # The reference model's self-test, then side by side: the sign-off command's
@@ -241,12 +245,14 @@ all: flow
 CI_SIGNOFF := $(BUILD)/signoff-ci
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-layout ci-signoff-vfpu_lane ci-signoff-vfpu_slot
+.PHONY: ci ci-layout ci-signoff-vfpu_lane ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco
 ci:
 	python3 -m unittest model.test_model
-	$(MAKE) -j4 --output-sync=target ci-signoff-vfpu_slot ci-signoff-vfpu_lane ci-layout survivors
+	$(MAKE) eco-src
+	$(MAKE) -j5 --output-sync=target ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco ci-signoff-vfpu_lane \
+		ci-layout survivors
 
-ci-signoff-vfpu_lane ci-signoff-vfpu_slot:
+ci-signoff-vfpu_lane ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco:
 	signoff run signoff/$(@:ci-signoff-%=%).toml --only $(CI_CHECKS) --out $(CI_SIGNOFF)/$(@:ci-signoff-%=%)
 
 ci-layout:
@@ -275,13 +281,17 @@ pictures:
 	convert $(PICTURE_DIR)/vfpu_slot_routed.png -colors 32 PNG8:doc/images/slot_routed.png
 
 # Sign-off
-# Every level from its sources to GDS, then the sign-off command on the lane
-# and on the top, then the project's own checks. Misses stand in
-# signoff/pending with their figures.
+# Both levels of release 1.0 from their sources to GDS, then the ECO of
+# release 1.1 on the released slot. The sign-off command runs on the lane, on
+# the slot and on the ECO'd slot, and the project's own checks on both slots.
+# Misses stand in signoff/pending with their figures.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-gds lane-abstract
 	signoff run signoff/vfpu_lane.toml
 	$(MAKE) top-gds top-congestion top-views
 	signoff run signoff/vfpu_slot.toml
+	$(MAKE) eco-gds eco-views
+	signoff run signoff/vfpu_slot_eco.toml
 	$(MAKE) checks
+	$(MAKE) eco-checks
