@@ -76,6 +76,9 @@ help:
 	@echo "make flow        layout targets of flow/flow.mk"
 	@echo "make handoff     hand-off views and reports of both levels (build/handoff)"
 	@echo "make pictures    layout pictures in doc/images"
+	@echo "make eco-gds     release 1.1: the STATUS ECO on the routed slot (build/eco)"
+	@echo "make eco-sim     testbench runs on release 1.1's patched RTL"
+	@echo "make eco-checks  make checks on the ECO'd slot"
 
 # Restricted cell list
 CELLS_DIR := $(BUILD)/cells
@@ -248,7 +251,7 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 .PHONY: ci ci-layout ci-signoff-vfpu_lane ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco
 ci:
 	python3 -m unittest model.test_model
-	$(MAKE) eco-src
+	$(MAKE) eco-model
 	$(MAKE) -j5 --output-sync=target ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco ci-signoff-vfpu_lane \
 		ci-layout survivors
 

@@ -760,5 +760,8 @@ instruction can be accepted from edge r + 1. After ``axi_rst_n`` is first
 high at ``axi_clk`` edge a, ``issue_stall`` falls after edge a + 1 and an
 instruction can be accepted from edge a + 2. After a reset that spans an
 ``axi_clk`` edge, an AXI access can be accepted from the ``axi_clk`` edge
-after the first one at which both resets are high. Reset lengths are counted
+after the first one at which both resets are high. A master that held its
+valid outputs through a core reset is accepted there. After a register
+reset the master raises its valid outputs after edge a at the earliest, so
+its first access is accepted at a + 4. Reset lengths are counted
 in ``clk`` edges, so a register reset always spans an even number of them.

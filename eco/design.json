@@ -56,27 +56,26 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=protocol",
-      "+test=workload",
-      "+test=r1_exact",
-      "+test=fp32_random",
-      "+test=fp16_random",
-      "+test=backtoback",
-      "+test=xform",
-      "+test=network",
-      "+test=collisions",
-      "+test=flags",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=status"
+      "+test=protocol +cases=build/eco/src/tests/cases",
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=r1_exact +cases=build/eco/src/tests/cases",
+      "+test=fp32_random +cases=build/eco/src/tests/cases",
+      "+test=fp16_random +cases=build/eco/src/tests/cases",
+      "+test=backtoback +cases=build/eco/src/tests/cases",
+      "+test=xform +cases=build/eco/src/tests/cases",
+      "+test=network +cases=build/eco/src/tests/cases",
+      "+test=collisions +cases=build/eco/src/tests/cases",
+      "+test=flags +cases=build/eco/src/tests/cases",
+      "+test=core_reset +cases=build/eco/src/tests/cases",
+      "+test=axi_reset +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/vfpu_model.py",
+  "model": "build/eco/src/model/vfpu_model.py",
   "macros": [
     {
       "name": "fakeregfile_64x64",

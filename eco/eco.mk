@@ -1,8 +1,8 @@
 # Release 1.1: STATUS as a functional ECO on the routed slot of release 1.0,
 # included by the root Makefile
 # The released sources stay as they are. The patch is applied to a copy of
-# rtl/ and tb/ under build/eco/src, which synthesis, the bench and the ECO's
-# sign-off read.
+# rtl/, tb/, model/ and tests/ under build/eco/src, which synthesis, the bench
+# and the ECO's sign-off read.
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -11,15 +11,40 @@ ECO_SOURCES := $(ECO_SRC)/applied
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH)/vfpu_slot.v
 ECO_TOP_FILES = $(addprefix $(ECO_SRC)/,$(TOP_FILES))
-ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv))
+ECO_SOURCE_DIRS := rtl tb model tests
+ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv model/*.py tests/cases/*))
 
-.PHONY: eco-src eco-synth eco-sim
+.PHONY: eco-src eco-synth eco-sim eco-model
 
 eco-src: $(ECO_SOURCES)
 
+# The patched reference model's own tests, and the testbench runs on the
+# patched RTL, which read the patched cases
+eco-model: $(ECO_SOURCES)
+	cd $(ECO_SRC) && python3 -m unittest model.test_model
+
+ECO_SIM_DIR := $(ECO_DIR)/sim
+ECO_TB_RUNS ?= $(TB_RUNS) test=status
+
+eco-sim: $(ECO_SOURCES)
+	$(shell mkdir -p $(ECO_SIM_DIR))
+	$(file >$(ECO_SIM_DIR)/files.f,$(addprefix $(ECO_SRC)/,$(CELL_MODELS) $(MACRO_MODELS) $(SLOT_FILES) $(TB_FILES)))
+	@failed=0; \
+	for run in $(ECO_TB_RUNS); do \
+		log=$(ECO_SIM_DIR)/$${run//[=,]/_}.log; \
+		plusargs="+$${run//,/ +} +cases=$(ECO_SRC)/tests/cases"; \
+		if $(SIM_RUN) -f $(ECO_SIM_DIR)/files.f --top $(TB_TOP) $$plusargs > $$log 2>&1 \
+			&& [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "pass  $$run"; \
+		else \
+			echo "FAIL  $$run ($$log)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
 $(ECO_SOURCES): FORCE
 	$(call stamped,$@,$(ECO_PATCH) $(ECO_SOURCE_FILES), \
-		rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb $(ECO_SRC).new/ && \
+		rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r $(ECO_SOURCE_DIRS) $(ECO_SRC).new/ && \
 		patch -s -p1 -d $(ECO_SRC).new < $(ECO_PATCH) && \
 		rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && sha256sum $(ECO_PATCH) > $@)
 
@@ -57,9 +82,13 @@ $(ECO_PATCH_TCL): $(ECO_NETLIST) $(TOP_NETLIST) $(ABSTRACT_VIEWS) FORCE
 # The ECO reads the release's final database and writes its own stages
 # beside it, under the names that the slot's finishing, GDS and view recipes
 # use.
+# The repair after routing acts on the whole block, so it keeps the
+# release's margins. A hold margin of 15 ps, tried for the new read data
+# paths, raised every release path under it and added 466 hold buffers.
+ECO_ROUTED_HOLD_MARGIN ?= $(TOP_ROUTED_HOLD_MARGIN)
 ECO_ENV = $(subst OUT_DIR=$(TOP_DIR),OUT_DIR=$(ECO_TOP_DIR),$(TOP_ENV)) \
 	ECO_START=$(TOP_DIR)/6_final.odb ECO_PATCH_TCL=$(ECO_PATCH_TCL) \
-	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN)
+	ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN)
 
 # Base
 # The ECO is a patch of release 1.0 as released, so the slot's final
@@ -134,3 +163,11 @@ eco-chains:
 	else \
 		echo "eco: FAIL the scan chains differ from release 1.0"; exit 1; \
 	fi
+
+# Picture of the ECO on the slot's placement, for the README
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP_DIR)/final.def
+	@mkdir -p $(PICTURE_DIR) doc/images
+	klayout -zz -r flow/eco_picture.py -rd start=$(TOP_DIR)/final.def -rd final=$(ECO_TOP_DIR)/final.def \
+		-rd lefs="$(LAYOUT_LEFS) $(ABSTRACT_DIR)/vfpu_lane.lef" -rd png=$(PICTURE_DIR)/vfpu_slot_eco.png
+	convert $(PICTURE_DIR)/vfpu_slot_eco.png -resize 720x -colors 32 PNG8:doc/images/slot_eco.png
