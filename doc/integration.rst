@@ -194,6 +194,41 @@ along their length from the layer above M9, not from their ends alone.
 The chip's own drop analysis with the slot in place is the check that
 counts.
 
+The power and drop figures that count are those of the sign-off runs, and the
+drop limits of the sign-off configurations (1.0% for a lane, 1.5% for the top)
+apply to them. On the workload, sign-off gives 33.38 mW for a lane and
+204.72 mW for the slot of release 1.0, in which each of the six lanes counts
+with the lane's own figure. The hand-off's power and drop reports open with
+these figures, read as published from the report of the release's sign-off
+run, and ``make handoff`` stops if the report or one of its figures is
+missing, or if the run was made on another layout than the one handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Release 1.1
+     - Release 1.0
+   * - ``vfpu_lane``
+     - build/signoff/vfpu_lane/report.json
+     - build/signoff/vfpu_lane/report.json
+   * - ``vfpu_slot``
+     - build/signoff/vfpu_slot_eco/report.json
+     - build/signoff/vfpu_slot/report.json
+
+Below them the reports give the flow's own analysis, for the place of the
+worst drop and the drop at each macro. Its power comes from the same
+workload run on the routed netlists, each pin taking the toggles and duty of
+its net from the dump, and lies within 1% of sign-off's (33.50 to 33.62 mW
+for the six lanes and 206.17 mW for the slot of release 1.0). Its
+drop does not, at 0.77% in a lane and 0.38% at the top. Neither
+configuration names supply sources, so both analyses feed each net over the
+level's own pins, but the flow takes the platform's resistance table, with
+M8 and M9 scaled from M7, and draws each macro's current at one node near
+the macro's centre, where sign-off takes the kit's own resistances and draws
+the current through the macro's supply pins.
+
 Clocks
 ------
 
@@ -406,7 +441,8 @@ The budgets are in flow/sdc/vfpu_slot.ports.sdc, the shares in
 flow/sdc/vfpu_slot.func.sdc and flow/sdc/vfpu_slot.shift.sdc, the driver in
 flow/sdc/drivers.sdc and the margins in flow/sdc/common.sdc. The reference
 register is found by a procedure of the sign-off installation, which these
-files source, so they can only be read where it is installed.
+files source, so they can only be read where it is installed. The hand-off
+carries them written out from the routed slot instead (see `Constraints`_).
 
 Scan
 ----
@@ -463,32 +499,77 @@ to them must meet the budgets above in both modes.
 Views
 -----
 
-All views are written by ``make signoff`` (or ``make top-views`` for the
-LEF and Liberty) from the committed sources.
+``make handoff`` collects every file that the chip receives into
+build/handoff/, with the timing, power and drop, and cell reports of both
+levels, a summary of their figures (summary.txt) and a checksum list
+(SHA256SUMS). It builds release 1.1, the slot with the ``STATUS`` register
+added as a functional ECO on the routed slot of release 1.0, and ``make
+handoff HANDOFF_RELEASE=1.0`` builds release 1.0 into the same folder, which
+each run empties first. The lane and the constraints are the same in both
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - File under build/handoff/
+     - Release 1.1
+     - Release 1.0
+     - Made by
+   * - vfpu_slot/vfpu_slot.gds
+     - build/eco/top/final.gds
+     - build/top/final.gds
+     - ``make eco-gds``, ``make top-gds``
+   * - vfpu_slot/vfpu_slot.lef, vfpu_slot_SS.lib, _TT.lib, _FF.lib
+     - build/eco/top/views/
+     - build/top/views/
+     - ``make eco-views``, ``make top-views``
+   * - vfpu_slot/vfpu_slot.v, .spef
+     - build/eco/top/final.v, final.spef
+     - build/top/final.v, final.spef
+     - the slot's finishing stage
+   * - vfpu_slot/sdc/vfpu_slot.MODE.CORNER.sdc
+     - written from build/eco/top/6_final.odb
+     - written from build/top/6_final.odb
+     - ``make handoff``
+   * - vfpu_lane/vfpu_lane.gds, .lef, _SS.lib, _TT.lib, _FF.lib, .v, .spef
+     - build/lane/final.gds, abstract/, final.v, final.spef
+     - the same
+     - ``make lane-gds``, ``make lane-abstract``
+   * - vfpu_lane/sdc/vfpu_lane.MODE.CORNER.sdc
+     - written from build/lane/6_final.odb
+     - the same
+     - ``make handoff``
+   * - cells/
+     - build/cells/ and flow/cells/restricted_cells.py
+     - the same
+     - ``make cells``
+
+The files serve the chip's steps as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Step in the chip
-     - View
+     - Files
      - Notes
    * - Floorplan, placement, routing
-     - build/top/views/vfpu_slot.lef
+     - vfpu_slot.lef
      - Outline, signal pins, M9 supply pins and the obstructions above
    * - Timing with the slot as a block
-     - build/top/views/vfpu_slot_SS.lib, ``_TT.lib``, ``_FF.lib``
+     - vfpu_slot_SS.lib, _TT.lib, _FF.lib
      - One view per corner, each written in a session of its own, from the
        routed slot with extracted parasitics and without port drivers.
        ``rst_n`` to ``issue_stall`` is a combinational arc.
-   * - Flat timing across the boundary
-     - build/top/final.v and build/lane/final.v, build/top/final.spef and
-       build/lane/final.spef
-     - Link ``vfpu_slot`` with its six ``vfpu_lane`` instances and read the
-       lane's SPEF once per instance (``-path g_lane[i].u_lane``), as the
-       project's flat timing check does
+   * - Timing of the slot itself, or flat across the boundary
+     - vfpu_slot.v, .spef and sdc/, vfpu_lane.v, .spef and the lane's views
+     - The slot's constraints were checked with the lanes read as their
+       Liberty views (see `Constraints`_). Flat, link ``vfpu_slot`` with its
+       six ``vfpu_lane`` instances and read the lane's SPEF once per instance
+       (``-path g_lane[i].u_lane``), as the project's flat timing check does.
    * - GDS merge, DRC and LVS
-     - build/top/final.gds
+     - vfpu_slot.gds
      - The six lanes' layouts are merged in. The 18 register-file macros
        (``fakeregfile_64x64``) are empty cells, because the kit has no layout
        for them, so DRC and LVS must treat them as black boxes.
@@ -505,6 +586,128 @@ slot's flat timing. The slot's views were written against the platform's
 standard-cell libraries AO 211120, INVBUF 220122, OA 211120, SEQ 220123 and
 SIMPLE 211120, and a flat session should read the same versions.
 
+Constraints
+-----------
+
+The project's constraints find the port budgets' reference register and the
+bounds of ``rst_n`` to ``issue_stall`` from the clock arrivals of the routed
+tree (see `Port budgets`_). The hand-off therefore carries them as the timer
+holds them. For each level, mode and corner, the flow's timer reads the
+project's constraints on the routed database, with the tree marked as built
+and the extracted parasitics loaded, and writes them out with ``write_sdc``.
+The files hold plain SDC, with every reference pin named and every bound a
+number, for example in the slot's functional mode at SS (release 1.0):
+
+.. code-block:: tcl
+
+    set_max_delay\
+        -from [get_ports {rst_n}]\
+        -to [get_ports {issue_stall}] 1685.725983
+    set_input_delay 625.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_load.port_data[0]$_DFF_P_/CLK}] [get_ports {rst_n}]
+
+Both the register and the bounds are found at each corner, so a file holds
+for its own corner (SS or FF) only, and a session that times both corners
+reads each file into a mode of its own.
+
+``make handoff`` stops unless every written file passes three checks. It is
+searched for anything beyond plain SDC, that is a command that SDC does not
+define, a variable, a procedure call or a file path. The flow's timer reads
+it back on the routed database and must find the worst setup and hold slack
+of the hand-off timing report within 0.1 ps. And a plain OpenSTA session
+(``sta`` 3.1.0, no project script) reads it with nothing but the hand-off's
+netlist, parasitics and, at the top, the lane's views, and the kit's Liberty
+files that the flow's session read. That session must end without an error,
+find every object that the file names and annotate every driver. Its
+warnings about the kit's Liberty and the black boxes that it makes of fill
+and tap cells, which have no Liberty view, are listed in the timing report.
+
+OpenSTA's slack must come within 0.5 ps of the report, because it finds each
+stage's effective load in a slightly different way (0.15 ps at most in
+release 1.0). Two of its behaviours move the slack further, and its session
+measures both, so that a larger gap has to be put down to one of them:
+
+- In the shift mode ``scan_en`` is held at 1 by case analysis. OpenSTA then
+  disables the kit's clock gate's unconditional arc from ``CLK`` to
+  ``GCLK``, because the condition of the gate's conditional arc holds, and
+  that arc carries the falling edge only. Every register behind one of the
+  clock gates (all 27 gates of the lane, all 37 of the top) then drops out of
+  the analysis, and the lane's shift setup slack reads 9,508.6 ps at SS
+  instead of 4,557.7 ps. The flow's timer and the sign-off command pass both
+  edges, and OpenROAD 26Q2 behaves as OpenSTA does.
+- An output delay with a reference pin is timed from the pin's late clock
+  arrival at capture, where the flow's timer takes the early one. Setup
+  slack to the outputs grows by the pin's spread between the two, 48.3 ps at
+  SS and 22.0 ps at FF for the lane's reference register, which moves the
+  lane's worst setup slack at FF from 167.8 ps to 189.8 ps. The sign-off
+  command reads 190.0 ps there, as OpenSTA does, so the hand-off report's
+  figure is the more pessimistic one.
+
+.. list-table:: Worst slack of release 1.0 (ps), hand-off report and OpenSTA
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - Level, mode, corner
+     - Setup
+     - OpenSTA
+     - Hold
+     - OpenSTA
+     - Cause of a larger gap
+   * - lane, func, SS
+     - 22.6
+     - 23.5
+     - 37.6
+     - 37.6
+     - output delays
+   * - lane, func, FF
+     - 167.8
+     - 189.8
+     - 13.7
+     - 13.7
+     - output delays
+   * - lane, shift, SS
+     - 4,557.7
+     - 9,508.6
+     - 37.6
+     - 84.4
+     - clock gates
+   * - lane, shift, FF
+     - 4,667.8
+     - 9,741.5
+     - 13.7
+     - 32.5
+     - clock gates
+   * - slot, func, SS
+     - 22.6
+     - 22.7
+     - 38.5
+     - 38.4
+     -
+   * - slot, func, FF
+     - 49.8
+     - 49.8
+     - 14.4
+     - 14.5
+     -
+   * - slot, shift, SS
+     - 4,451.0
+     - 9,023.3
+     - 44.6
+     - 56.5
+     - clock gates
+   * - slot, shift, FF
+     - 4,683.8
+     - 9,478.0
+     - 14.4
+     - 18.9
+     - clock gates
+
+A chip that times the slot in the shift mode with OpenSTA or OpenROAD must
+therefore check that the clock reaches the registers behind the slot's
+clock gates with its rising edge, for example with ``report_arrival`` on a
+lane register's clock pin, and must not take the missing paths as met. The
+flow's timer read the same files back with every slack within 0.1 ps of the
+report.
+
 Open items
 ----------
 
@@ -512,13 +715,17 @@ Both levels pass the sign-off command whole, and its list of open items is
 empty. The items below stand without failing a check:
 
 - Figures that rest on the register-file macro's typical-only timing view
-  are estimates, as the `Views`_ table says.
+  are estimates, as `Views`_ says.
 - The supply budget leaves the chip's grid nothing of the 2.5% by shares,
   and 0.47% by the measured drops (see `Power`_). The chip's own drop
   analysis with the slot in place decides.
-- The hand-off's drop report is the flow's estimate, with every M9 pin as a
-  source and each lane's current at its centre. It reads lower than the
-  sign-off figures quoted here (1.47% at the top, 0.56% in a lane), which
-  are the ones to budget against.
+- The flow's own drop analysis in the hand-off differs from sign-off's
+  (0.38% against 1.47% at the top, 0.77% against 0.56% in a lane), as
+  `Power`_ explains. The reports carry the sign-off figures, which are the
+  ones to budget against.
+- OpenSTA passes only the falling clock edge through the kit's clock gates
+  in the shift mode, as OpenROAD does, and times output delays with a
+  reference pin from the pin's late clock arrival, so its slack differs from
+  the hand-off report's (see `Constraints`_).
 - The halo suggested under `Routing over the slot, keep-outs and halos`_
   was not checked by any run.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hand-off folder: the layout views and constraints of each level, its
-timing, power and IR, and cell reports, a summary of their key figures and
-a checksum list."""
+"""Hand-off folder: the layout views and written constraints of each level,
+then its timing, power and IR, and cell reports with the sign-off runs'
+figures, a summary of their key figures and a checksum list."""
 
 import argparse
 import hashlib
@@ -9,16 +9,34 @@ import json
 import re
 import shutil
 import sys
+import tomllib
 from pathlib import Path
 
-SOURCE = re.compile(r"^\s*source\s+(\S+)", re.M)
 SETUP_HOLD = re.compile(r"^Worst setup slack (-?[0-9.]+) ps, worst hold slack (-?[0-9.]+) ps$", re.M)
 CLOCK_ROW = re.compile(r"^(\S+)\s+(registers|macro pins|lane pins)\s+(\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s", re.M)
 LATENCY_ROW = re.compile(r"^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$", re.M)
 DROP_ROW = re.compile(r"^(VDD|VSS)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+(\S+) (\S+) (\S+) ([0-9.]+) ([0-9.]+)$", re.M)
+RUN_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)$", re.M)
 DRAWN = re.compile(r"^Power drawn from the grid: ([0-9.]+) mW$", re.M)
 SLVT = re.compile(r"^SLVT share: ([0-9.]+)% by cell count, ([0-9.]+)% by cell area\.", re.M)
 WITHDRAWN = re.compile(r"^Withdrawn cells \(kit cells outside the restricted list\): (\d+) instances$", re.M)
+CLEAN_ROW = re.compile(r"^(func|shift)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$", re.M)
+
+# Why the flow's figures differ from the sign-off run's, by figure
+POWER_NOTE = [
+    "Both come from the testbench's workload run on the routed netlists at the typical corner, over the",
+    "whole run, with 3 mW added to each register file macro. The sign-off command runs its own",
+    "simulation. Its lane figure is that of the lane at dut.g_lane[0].u_lane, which the slot's run then",
+    "counts for each of its lanes, where the flow gives each lane instance its own run.",
+]
+DROP_NOTE = [
+    "Neither sign-off configuration names supply sources (power.sources), so both analyses feed each",
+    "net over the level's own pins on their top layer. The flow's analysis takes the platform's",
+    "resistance table, with M8 and M9 scaled from M7 as flow/handoff.mk says, and draws each macro's",
+    "current (a register file macro in the lane, a whole lane at the top) at a single node near the",
+    "macro's centre (see the macro table below). The sign-off command takes the kit's resistances for",
+    "every layer, whatever the flow sets, and draws each macro's current through its supply pins.",
+]
 
 
 def fail(message):
@@ -32,28 +50,6 @@ def read(path):
         fail(f"cannot read {path}: {error.strerror}")
 
 
-def copy(source, target):
-    source = Path(source)
-    if not source.is_file() or source.stat().st_size == 0:
-        fail(f"{source} is missing or empty")
-    target.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copyfile(source, target)
-
-
-def sourced(path, seen, outside):
-    """The constraint file and every project file that it sources, depth
-    first. Files sourced from outside the project are listed apart."""
-    if path in seen:
-        return
-    if Path(path).is_absolute():
-        if path not in outside:
-            outside.append(path)
-        return
-    seen.append(path)
-    for name in SOURCE.findall(read(path)):
-        sourced(name, seen, outside)
-
-
 def find(pattern, text, path, what):
     match = pattern.search(text)
     if not match:
@@ -65,49 +61,96 @@ def pairs(values, option):
     result = []
     for value in values:
         if "=" not in value:
-            fail(f"{option} {value} is not LEVEL=FILE")
+            fail(f"{option} {value} is not NAME=FILE")
         result.append(tuple(value.split("=", 1)))
     return result
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--copy", action="append", default=[], help="DEST=SOURCE, DEST relative to --out")
-    parser.add_argument("--sdc", action="append", default=[], help="LEVEL=SDC of one mode")
-    parser.add_argument("--timing", action="append", default=[], help="LEVEL=report of one mode and corner")
-    parser.add_argument("--power", action="append", default=[], help="LEVEL=power and IR report")
-    parser.add_argument("--cells", action="append", default=[], help="LEVEL=cell usage report")
-    parser.add_argument("--signoff", action="append", default=[], help="LEVEL=report.json of a whole sign-off run")
-    args = parser.parse_args()
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
-    levels = []
-    for level, _ in pairs(args.timing, "--timing"):
-        if level not in levels:
-            levels.append(level)
-    for level in levels:
-        shutil.rmtree(args.out / level, ignore_errors=True)
-    shutil.rmtree(args.out / "cells", ignore_errors=True)
 
-    for destination, source in pairs(args.copy, "--copy"):
-        copy(source, args.out / destination)
+def copy_files(args):
+    copies = pairs(args.copy, "--copy")
+    for folder in sorted({Path(destination).parts[0] for destination, _ in copies}):
+        shutil.rmtree(args.out / folder, ignore_errors=True)
+    for destination, source in copies:
+        source = Path(source)
+        if not source.is_file() or source.stat().st_size == 0:
+            fail(f"{source} is missing or empty")
+        target = args.out / destination
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, target)
+    print(f"collect: {len(copies)} files copied to {args.out}")
 
-    # Constraints with what they source
-    outside = []
-    for level, sdc in pairs(args.sdc, "--sdc"):
-        files = []
-        sourced(sdc, files, outside)
-        for path in files:
-            copy(path, args.out / level / "sdc" / Path(path).name)
 
-    summary = ["Hand-off figures", ""]
-    summary += [f"The constraints also source {path}, from the sign-off installation, which is not handed off." for path in outside]
-    if outside:
-        summary.append("")
+def signoff_configuration(path):
+    """The drop limit of a sign-off configuration and whether it names
+    supply sources, the file that it includes taken first."""
+    try:
+        configuration = tomllib.loads(read(path))
+        included = tomllib.loads(read(configuration["include"])) if "include" in configuration else {}
+    except tomllib.TOMLDecodeError as error:
+        fail(f"{path} cannot be read: {error}")
+    limit = {**included.get("limits", {}), **configuration.get("limits", {})}.get("ir_drop_pct")
+    if not isinstance(limit, (int, float)):
+        fail(f"{path} gives no ir_drop_pct limit")
+    sources = "sources" in included.get("power", {}) or "sources" in configuration.get("power", {})
+    return limit, sources
+
+
+def signoff_figures(level, path, layout, configuration):
+    """The sign-off run's published figures for this level, from a run on
+    the handed-off layout, and the level's drop limit."""
+    if not Path(path).is_file():
+        fail(f"{level} has no sign-off report at {path}")
+    try:
+        report = json.loads(read(path))
+    except json.JSONDecodeError as error:
+        fail(f"{path} cannot be read: {error}")
+    figures = report.get("figures", {})
+    wanted = ["power_mw", "ir_drop_pct", "ir_drop_mv", "setup_slack_ns", "hold_slack_ns"]
+    missing = [name for name in wanted if not isinstance(figures.get(name), (int, float))]
+    if missing:
+        fail(f"{path} gives no {', '.join(missing)}")
+    if sha256(layout) not in report.get("inputs", {}).values():
+        fail(f"{path} was not made on {layout}, whose content it does not list among its inputs")
+    limit, sources = signoff_configuration(configuration)
+    if sources:
+        fail(f"{configuration} names supply sources, which the flow's drop analysis does not take")
+    return {
+        "path": path,
+        "verdict": report.get("verdict", "no verdict"),
+        "version": report.get("version", "unknown version"),
+        "figures": {name: figures[name] for name in wanted},
+        "limit": limit,
+        "configuration": configuration,
+    }
+
+
+def report(args):
+    release = f"release {args.release}"
+    summary = [f"Hand-off figures, {release}", ""]
+    timing = {}
+    for level, path in pairs(args.timing, "--timing"):
+        timing.setdefault(level, []).append(path)
+    constraints = dict(pairs(args.constraints, "--constraints"))
+    layouts = dict(pairs(args.layout, "--layout"))
+    configurations = dict(pairs(args.configuration, "--configuration"))
+    signoff = {}
+    for level, path in pairs(args.signoff, "--signoff"):
+        if level not in layouts or level not in configurations:
+            fail(f"{level} needs --layout and --configuration")
+        signoff[level] = signoff_figures(level, path, layouts[level], configurations[level])
 
     # Timing, one report per level
-    for level in levels:
-        reports = [path for name, path in pairs(args.timing, "--timing") if name == level]
+    for level, reports in timing.items():
+        if level not in constraints:
+            fail(f"no read-back section for {level}")
         rows = []
         clocks = []
         latencies = []
@@ -125,9 +168,13 @@ def main():
             if not found:
                 fail(f"{path} has an empty latency table")
             latencies += [(head.group(1), head.group(2), *row) for row in found]
+        read_back = read(constraints[level])
+        clean_rows = CLEAN_ROW.findall(read_back)
+        if len(clean_rows) != len(reports):
+            fail(f"{constraints[level]} has {len(clean_rows)} cases, {len(reports)} timing reports were given")
         first = read(reports[0]).splitlines()
         notes = first[1:next(index for index, line in enumerate(first) if line.startswith("Database:"))]
-        lines = [f"{level} timing", *notes, "Worst setup and hold slack of each mode and corner (ps)", ""]
+        lines = [f"{level} timing, {release}", *notes, "Worst setup and hold slack of each mode and corner (ps)", ""]
         lines.append(f"{'mode':6} {'corner':6} {'setup':>8} {'hold':>8}")
         lines += [f"{mode:6} {corner:6} {setup:8.1f} {hold:8.1f}" for mode, corner, setup, hold in rows]
         lines += ["", "Clock insertion from the clock's source pin and skew, from the late arrivals (ps)", ""]
@@ -138,11 +185,10 @@ def main():
         lines.append(f"{'mode':6} {'corner':6} {'clock':8} {'min':>8} {'max':>8} {'skew':>8}")
         for mode, corner, clock, low, high, skew in latencies:
             lines.append(f"{mode:6} {corner:6} {clock:8} {float(low):8.1f} {float(high):8.1f} {float(skew):8.1f}")
-        lines.append("")
+        lines += ["", read_back.rstrip(), ""]
         for path in reports:
             lines += ["=" * 100, read(path).rstrip(), ""]
         target = args.out / level / f"{level}.timing.rpt"
-        target.parent.mkdir(parents=True, exist_ok=True)
         target.write_text("\n".join(lines) + "\n")
         summary += [f"{level} timing (ps)"]
         summary += [f"  {mode:6} {corner:3} setup {setup:7.1f}  hold {hold:7.1f}" for mode, corner, setup, hold in rows]
@@ -150,24 +196,66 @@ def main():
                     for mode, corner, clock, kind, count, early, low, high, skew in clocks if mode == "func"]
         summary += [f"  {mode:6} {corner:3} {clock:8} report_clock_latency {float(low):6.1f} to {float(high):6.1f}  skew {float(skew):6.1f}"
                     for mode, corner, clock, low, high, skew in latencies if mode == "func"]
+        summary += [f"  constraints in sdc/: {find(re.compile(r'^Read back: (.*)$', re.M), read_back, constraints[level], 'read-back summary').group(1)}"]
 
-    # Power and IR
+    # Power and IR, the sign-off run's figures first
     for level, path in pairs(args.power, "--power"):
+        if level not in signoff:
+            fail(f"no sign-off report was given for {level}")
+        run = signoff[level]
+        figures = run["figures"]
         text = read(path)
         drawn = float(find(DRAWN, text, path, "power drawn").group(1))
         drops = DROP_ROW.findall(text)
         if sorted(row[0] for row in drops) != ["VDD", "VSS"]:
             fail(f"{path} does not give the drop of both VDD and VSS")
-        copy(path, args.out / level / f"{level}.power_ir.rpt")
-        summary += [f"{level} power and IR at TT: {drawn:.2f} mW drawn"]
-        summary += [f"  {net} worst drop {float(mv):.2f} mV ({float(percent):.2f}%) at {instance}, {layer} ({x}, {y})"
+        runs = RUN_ROW.findall(text)
+        if not runs:
+            fail(f"{path} lists no runs")
+        flow_power = [float(row[3]) for row in runs]
+        flow_drop = max(max(float(row[4]), float(row[5])) for row in runs)
+        power_range = (f"{min(flow_power):.2f} to {max(flow_power):.2f} mW" if len(runs) > 1
+                       else f"{flow_power[0]:.2f} mW")
+        head, _, body = text.partition("\n")
+        lines = [
+            f"{head}, {release}",
+            "",
+            "Figures that count",
+            "Integration budgets against the sign-off run's power and static drop, and the drop limit applies",
+            "to its figure. Both are read from the run's report as published, not computed here. The flow's",
+            "own analysis follows for the place of the worst drop and the drop at each macro.",
+            "",
+            f"  Sign-off run:    {run['path']} (signoff {run['version']}, verdict {run['verdict']})",
+            f"  Power:           {figures['power_mw']:.2f} mW on the workload (power_mw)",
+            f"  Static drop:     {figures['ir_drop_pct']:.2f}% of the supply, {figures['ir_drop_mv']:.2f} mV "
+            f"(ir_drop_pct, ir_drop_mv)",
+            f"  Limit:           {run['limit']}% (ir_drop_pct of {run['configuration']}), applied to the sign-off figure",
+            "",
+            f"  Flow, below:     {power_range} drawn, worst drop {flow_drop:.2f}%",
+            "",
+            "Power, why the figures differ",
+            *[f"  {line}" for line in POWER_NOTE],
+            "",
+            "Drop, why the figures differ",
+            *[f"  {line}" for line in DROP_NOTE],
+            "",
+            "=" * 100,
+            body.lstrip("\n").rstrip(),
+        ]
+        (args.out / level / f"{level}.power_ir.rpt").write_text("\n".join(lines) + "\n")
+        summary += [f"{level} power and IR at TT",
+                    f"  sign-off run ({run['path']}): {figures['power_mw']:.2f} mW, "
+                    f"drop {figures['ir_drop_pct']:.2f}% ({figures['ir_drop_mv']:.2f} mV), limit {run['limit']}%; "
+                    "these count",
+                    f"  flow's analysis: {power_range} drawn, worst drop {flow_drop:.2f}%"]
+        summary += [f"    {net} worst drop {float(mv):.2f} mV ({float(percent):.2f}%) at {instance}, {layer} ({x}, {y})"
                     for net, supply, mv, percent, mean, instance, pin, layer, x, y in drops]
         macro_rows = re.search(r"^  macro +VDD +VSS\n((?:  \S+ +[0-9.]+ +[0-9.]+\n)+)", text, re.M)
         if macro_rows:
             rows = [line.split() for line in macro_rows.group(1).splitlines()]
             vdd = max(rows, key=lambda row: float(row[1]))
             vss = max(rows, key=lambda row: float(row[2]))
-            summary += [f"  worst drop at a macro's node: VDD {float(vdd[1]):.2f} mV ({vdd[0]}), "
+            summary += [f"    worst drop at a macro's node: VDD {float(vdd[1]):.2f} mV ({vdd[0]}), "
                         f"VSS {float(vss[2]):.2f} mV ({vss[0]})"]
 
     # Cells
@@ -177,36 +265,48 @@ def main():
         withdrawn = int(find(WITHDRAWN, text, path, "withdrawn count").group(1))
         if withdrawn:
             fail(f"{path} counts {withdrawn} withdrawn instances")
-        copy(path, args.out / level / f"{level}.cells.rpt")
+        shutil.copyfile(path, args.out / level / f"{level}.cells.rpt")
         summary += [f"{level} cells: SLVT {by_count}% by count, {by_area}% by area, {withdrawn} withdrawn instances"]
 
-    # Figures of the whole sign-off run, where this build folder holds one
-    for level, path in pairs(args.signoff, "--signoff"):
-        if not Path(path).is_file():
-            summary += [f"{level} sign-off: no whole run in this build folder ({path})"]
-            continue
-        report = json.loads(read(path))
-        figures = report.get("figures", {})
-        wanted = ["setup_slack_ns", "hold_slack_ns", "ir_drop_pct", "power_mw", "all_levels_cells"]
-        found = [f"{name}={figures[name]}" for name in wanted if name in figures]
-        summary += [f"{level} sign-off run ({report.get('verdict', 'no verdict')}): {' '.join(found)}",
-                    "  The sign-off command's IR figure feeds the top metal's block pins with the kit's resistances;",
-                    "  the flow's estimate above differs in its sources and lane current, and is not the signed figure."]
+    # Timing of the sign-off runs
+    for level, run in signoff.items():
+        figures = run["figures"]
+        summary += [f"{level} sign-off run ({run['path']}, {run['verdict']}): worst setup "
+                    f"{figures['setup_slack_ns'] * 1e3:.1f} ps, worst hold {figures['hold_slack_ns'] * 1e3:.1f} ps"]
 
     (args.out / "summary.txt").write_text("\n".join(summary) + "\n")
 
     # Checksums of everything handed off
-    delivered = sorted(path for folder in [*levels, "cells"] for path in (args.out / folder).rglob("*") if path.is_file())
-    delivered.append(args.out / "summary.txt")
+    delivered = sorted(path for path in args.out.rglob("*")
+                       if path.is_file() and path.parts[len(args.out.parts)] != "work" and path.name != "SHA256SUMS")
     with open(args.out / "SHA256SUMS", "w") as handle:
         for path in delivered:
-            digest = hashlib.sha256()
-            with open(path, "rb") as data:
-                for block in iter(lambda: data.read(1 << 20), b""):
-                    digest.update(block)
-            handle.write(f"{digest.hexdigest()}  {path.relative_to(args.out)}\n")
+            handle.write(f"{sha256(path)}  {path.relative_to(args.out)}\n")
     print("\n".join(summary))
     print(f"collect: {len(delivered)} files in {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    steps = parser.add_subparsers(dest="step", required=True)
+    copy_parser = steps.add_parser("copy", help="views, netlists, parasitics and constraints")
+    copy_parser.add_argument("--out", required=True, type=Path)
+    copy_parser.add_argument("--copy", action="append", required=True, help="DEST=SOURCE, DEST relative to --out")
+    report_parser = steps.add_parser("report", help="reports, summary and checksums")
+    report_parser.add_argument("--out", required=True, type=Path)
+    report_parser.add_argument("--release", required=True)
+    report_parser.add_argument("--timing", action="append", default=[], help="LEVEL=report of one mode and corner")
+    report_parser.add_argument("--constraints", action="append", default=[], help="LEVEL=read-back section")
+    report_parser.add_argument("--power", action="append", default=[], help="LEVEL=power and IR report")
+    report_parser.add_argument("--cells", action="append", default=[], help="LEVEL=cell usage report")
+    report_parser.add_argument("--signoff", action="append", default=[], help="LEVEL=report.json of the sign-off run")
+    report_parser.add_argument("--configuration", action="append", default=[], help="LEVEL=configuration of the sign-off run")
+    report_parser.add_argument("--layout", action="append", default=[], help="LEVEL=DEF that was handed off")
+    args = parser.parse_args()
+    if args.step == "copy":
+        copy_files(args)
+    else:
+        report(args)
 
 
 if __name__ == "__main__":

@@ -5,9 +5,10 @@ source flow/corners.tcl
 
 set report $::env(HANDOFF_REPORT)
 set work $::env(HANDOFF_WORK)
-set activity_files $::env(HANDOFF_ACTIVITY)
+set vcd $::env(HANDOFF_VCD)
+set scopes $::env(HANDOFF_SCOPES)
 set macro_adder $::env(HANDOFF_MACRO_ADDER)
-foreach path [concat $out/6_final.odb $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC) $activity_files] {
+foreach path [list $out/6_final.odb $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC) $vcd] {
     if {![file readable $path]} {
         puts "Error: input $path is missing"
         exit 1
@@ -22,56 +23,6 @@ set ::clock_tree_built 1
 read_constraints $::env(HANDOFF_SDC)
 set scene [sta::cmd_scene]
 set period_ns [expr {[sta::time_ui_sta [get_property [get_clocks clk] period]] * 1e9}]
-
-# Workload activity
-# Register outputs, clock gate outputs and input ports take the rates of the
-# RTL run, and the timer carries them through the logic. A flop with only a
-# QN output holds the inverse of its register, so its duty is turned over.
-proc apply_activity {path} {
-    global period_ns
-    set handle [open $path]
-    set header {}
-    set count 0
-    while {[gets $handle line] >= 0} {
-        if {[string index $line 0] eq "#"} {
-            lappend header [string range $line 2 end]
-            continue
-        }
-        if {[llength $line] != 4} { error "cannot read the line '$line' of $path" }
-        lassign $line kind name rate duty
-        set activity [expr {$rate * $period_ns}]
-        switch $kind {
-            register {
-                set instance [sta::find_instance $name]
-                if {$instance eq "NULL"} { error "$path names $name, which the design lacks" }
-                set outputs [get_pins -of_objects $instance -filter "direction == output"]
-                if {[llength $outputs] != 1} { error "$name has [llength $outputs] outputs" }
-                set pin_name [get_name $outputs]
-                if {$pin_name eq "QN"} {
-                    set duty [expr {1.0 - $duty}]
-                } elseif {$pin_name ne "Q"} {
-                    error "$name has the output $pin_name, neither Q nor QN"
-                }
-                set_power_activity -pins $outputs -activity $activity -duty $duty -clock clk
-            }
-            gate {
-                set pin [sta::find_pin $name/GCLK]
-                if {$pin eq "NULL"} { error "$path names the clock gate $name, which the design lacks" }
-                set_power_activity -pins $pin -activity $activity -duty $duty -clock clk
-            }
-            port {
-                set port [get_ports -quiet $name]
-                if {[llength $port] != 1} { error "$path names the port $name, which the design lacks" }
-                set_power_activity -input_ports $port -activity $activity -duty $duty -clock clk
-            }
-            default { error "unknown kind $kind in $path" }
-        }
-        incr count
-    }
-    close $handle
-    if {$count == 0} { error "$path holds no activity" }
-    return $header
-}
 
 proc total_power {} {
     global scene
@@ -91,27 +42,6 @@ proc macro_power {} {
 proc macro_adder_total {} {
     global macros macro_adder
     expr {[llength $macros] * $macro_adder}
-}
-
-# One power per activity file
-# The lane is run once with each lane's activity, and its drop is solved
-# with the busiest one. Each lane's total goes to the top.
-set runs {}
-foreach path $activity_files {
-    set header [apply_activity $path]
-    lappend runs [list $path [expr {[total_power] + [macro_adder_total]}] $header]
-}
-set busiest [lindex [lsort -real -decreasing -index 1 $runs] 0]
-lassign $busiest activity_file total activity_header
-if {[llength $runs] > 1} { apply_activity $activity_file }
-
-if {[info exists ::env(HANDOFF_LANE_POWER_OUT)]} {
-    set handle [open $::env(HANDOFF_LANE_POWER_OUT) w]
-    foreach run $runs {
-        if {![regexp {\.([0-9]+)\.act$} [lindex $run 0] -> lane]} { error "no lane number in [lindex $run 0]" }
-        puts $handle [format "g_lane\[%d\].u_lane %.6e" $lane [lindex $run 1]]
-    }
-    close $handle
 }
 
 # Lanes at the top
@@ -134,15 +64,6 @@ if {[llength $lanes]} {
         lappend lane_lines [format "  %-22s %8.2f mW" $name [expr {$power * 1e3}]]
     }
 }
-foreach macro $macros {
-    set_pdnsim_inst_power -inst [get_full_name $macro] \
-        -power [expr {[lindex [sta::instance_power $macro $scene] 3] + $macro_adder}]
-}
-
-tee -quiet -variable annotation {report_activity_annotation}
-tee -quiet -variable power_text {report_power -digits 4}
-set macro_total [macro_power]
-set drawn [expr {[total_power] + [macro_adder_total] + $lane_total}]
 
 # Grid resistance
 # The platform's table stops at M7, and the top's mesh is on M8 and M9.
@@ -150,29 +71,27 @@ set_parasitic_model
 foreach layer {M8 M9} {
     set_layer_rc -layer $layer -resistance $::env(HANDOFF_M8_M9_RESISTANCE)
 }
-
-# Static drop of each supply net
 set_pdnsim_net_voltage -net VDD -voltage $::env(HANDOFF_SUPPLY)
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-set drops {}
-foreach net {VDD VSS} {
+
+# Static drop of one supply net: the solver's figures, the place of the
+# worst drop from the voltage at every instance pin, and the drop at each
+# macro, to which the macro's own grid adds
+proc solve_drop {net drawn} {
+    global work macros lanes
     set voltages $work/$net.voltage.csv
     set errors $work/$net.errors.rpt
     file delete -force $voltages $errors
     tee -quiet -variable text [list analyze_power_grid -net $net -voltage_file $voltages -error_file $errors]
-    puts $text
     if {[file exists $errors] && [file size $errors] > 0} { error "the $net grid has unconnected parts, see $errors" }
     foreach {label key} {"Supply voltage" supply "Worstcase IR drop" worst "Average IR drop" average "Percentage drop" percent "Total power" total} {
         if {![regexp "$label *: *(\[-0-9.e+\]+)" $text -> value]} { error "the $net report has no '$label'" }
-        set found($key) $value
+        dict set found $key $value
+    }
+    if {abs([dict get $found total] - $drawn) > 0.01 * $drawn} {
+        error [format "the $net analysis draws %.4g W, the power report gives %.4g W" [dict get $found total] $drawn]
     }
 
-    if {abs($found(total) - $drawn) > 0.01 * $drawn} {
-        error [format "the $net analysis draws %.4g W, the power report gives %.4g W" $found(total) $drawn]
-    }
-
-    # Place of the worst drop, from the voltage at every instance pin, and
-    # the drop at each macro, to which the macro's own grid adds
     set macro_names {}
     foreach macro [concat $macros $lanes] { dict set macro_names [string map {\\ ""} [get_full_name $macro]] 1 }
     set macro_drops {}
@@ -184,7 +103,7 @@ foreach net {VDD VSS} {
     while {[gets $handle line] >= 0} {
         set fields [split $line ,]
         if {[llength $fields] != 6} { error "cannot read '$line' in $voltages" }
-        set drop [expr {$net eq "VDD" ? $found(supply) - [lindex $fields 5] : [lindex $fields 5]}]
+        set drop [expr {$net eq "VDD" ? [dict get $found supply] - [lindex $fields 5] : [lindex $fields 5]}]
         if {$worst eq "" || $drop > [lindex $worst 0]} { set worst [list $drop {*}[lrange $fields 0 4]] }
         set instance [string map {\\ ""} [lindex $fields 0]]
         if {[dict exists $macro_names $instance]} { dict set macro_drops $instance $drop }
@@ -192,38 +111,77 @@ foreach net {VDD VSS} {
     }
     close $handle
     if {$pins == 0} { error "$voltages lists no pins" }
-    if {abs([lindex $worst 0] - $found(worst)) > 1e-4} {
-        error [format "worst drop %.3g V at a pin of $net, the report says %.3g V" [lindex $worst 0] $found(worst)]
+    if {abs([lindex $worst 0] - [dict get $found worst]) > 1e-4} {
+        error [format "worst drop %.3g V at a pin of $net, the report says %.3g V" [lindex $worst 0] [dict get $found worst]]
     }
     if {[dict size $macro_drops] != [dict size $macro_names]} {
         error "$voltages gives the voltage of [dict size $macro_drops] of the [dict size $macro_names] macros"
     }
-    lappend drops [list $net [array get found] $worst $pins $text $macro_drops]
+    return [list $net $found $worst $text $macro_drops]
+}
+
+# One run per dumped instance
+# Every net of the level is in the dump, and read_vcd -nets gives each pin
+# its net's toggles and duty. The lane is run once with the nets of each
+# lane instance, and each lane's total goes to the top.
+set runs {}
+foreach scope $scopes {
+    if {[catch {tee -quiet -variable read_text [list read_vcd -nets -scope $scope $vcd]} message]
+        || ![regexp {Annotated ([0-9]+) pin activities} $read_text -> annotated] || $annotated == 0} {
+        error "$vcd gives no activity under $scope ([string trim $message])"
+    }
+    tee -quiet -variable annotation {report_activity_annotation}
+    if {![regexp -line {^unannotated\s+([0-9]+)$} $annotation -> unannotated]} {
+        error "the activity annotation report could not be read"
+    }
+    foreach macro $macros {
+        set_pdnsim_inst_power -inst [get_full_name $macro] \
+            -power [expr {[lindex [sta::instance_power $macro $scene] 3] + $macro_adder}]
+    }
+    tee -quiet -variable power_text {report_power -digits 4}
+    set drawn [expr {[total_power] + [macro_adder_total] + $lane_total}]
+    set drops [list [solve_drop VDD $drawn] [solve_drop VSS $drawn]]
+    set largest [tcl::mathfunc::max {*}[lmap drop $drops { dict get [lindex $drop 1] percent }]]
+    lappend runs [list $scope $drawn $annotated $unannotated $annotation $power_text [macro_power] $drops $largest]
+    puts [format "handoff power run %s: %.2f mW, %d pins annotated, %d not, drop %.2f%%" \
+        $scope [expr {$drawn * 1e3}] $annotated $unannotated $largest]
+}
+
+if {[info exists ::env(HANDOFF_LANE_POWER_OUT)]} {
+    set handle [open $::env(HANDOFF_LANE_POWER_OUT) w]
+    foreach run $runs {
+        puts $handle [format "%s %.6e" [lindex [split [lindex $run 0] /] end] [lindex $run 1]]
+    }
+    close $handle
 }
 
 # Report
+# Every run is listed, and the one with the largest drop is given in full.
+set shown [lindex [lsort -real -decreasing -index 8 $runs] 0]
+lassign $shown scope drawn annotated unannotated annotation power_text macro_total drops
 set handle [open $report w]
 puts $handle "$design power and static IR drop, corner $corner"
 puts $handle ""
 puts $handle "Database:    $out/6_final.odb"
 puts $handle "Parasitics:  $::env(HANDOFF_SPEF)"
 puts $handle "Constraints: $::env(HANDOFF_SDC)"
-puts $handle "Activity:    $activity_file"
-foreach line $activity_header { puts $handle "             $line" }
-puts $handle [format "Clock:       clk, %.3f ns, activities given per clk period" $period_ns]
+puts $handle "Activity:    $vcd, the whole run"
+puts $handle [format "Clock:       clk, %.3f ns" $period_ns]
 puts $handle ""
 puts $handle "Workload"
-puts $handle "The activity comes from the testbench's sustained workload run (test=workload) on the RTL, counted"
-puts $handle "over the windows in which the testbench measures throughput. Each register's output, each clock"
-puts $handle "gate's output and each input port takes its own rate and duty from that run. The timer carries"
-puts $handle "them through the logic. Pins left unannotated below take the propagated activity."
-if {[llength $runs] > 1} {
-    puts $handle ""
-    puts $handle "Power of each lane's activity (the drop is solved with the highest):"
-    foreach run $runs {
-        puts $handle [format "  %-40s %8.2f mW" [file tail [lindex $run 0]] [expr {[lindex $run 1] * 1e3}]]
-    }
+puts $handle "The activity comes from the testbench's sustained workload run (test=workload) on the routed"
+puts $handle "netlists, with the cells modelled from their Liberty functions and no delays. Every net of the"
+puts $handle "level is dumped, and each pin takes the toggles and duty of its net over the whole run."
+puts $handle ""
+puts $handle [format "%-44s %9s %11s %9s %7s %7s" "run (instance in the dump)" "annotated" "unannotated" "power mW" "VDD %" "VSS %"]
+foreach run $runs {
+    lassign $run run_scope run_drawn run_annotated run_unannotated
+    set percents [lmap drop [lindex $run 7] { dict get [lindex $drop 1] percent }]
+    puts $handle [format "%-44s %9d %11d %9.2f %7.2f %7.2f" $run_scope $run_annotated $run_unannotated \
+        [expr {$run_drawn * 1e3}] {*}$percents]
 }
+puts $handle ""
+puts $handle "Run shown below, the one with the largest drop: $scope"
 puts $handle ""
 puts $handle $annotation
 puts $handle ""
@@ -244,29 +202,28 @@ puts $handle "Layer resistance: the platform's table (setRC.tcl), with M8 and M9
 puts $handle ""
 puts $handle [format "%-5s %9s %9s %9s %9s  %s" net "supply V" "worst mV" "worst %" "mean mV" "where (instance, pin, layer, x um, y um)"]
 foreach drop $drops {
-    lassign $drop net values worst pins
-    array set found $values
-    puts $handle [format "%-5s %9.3f %9.2f %9.2f %9.2f  %s" $net $found(supply) [expr {$found(worst) * 1e3}] \
-        $found(percent) [expr {$found(average) * 1e3}] [lrange $worst 1 end]]
+    lassign $drop net found worst
+    puts $handle [format "%-5s %9.3f %9.2f %9.2f %9.2f  %s" $net [dict get $found supply] [expr {[dict get $found worst] * 1e3}] \
+        [dict get $found percent] [expr {[dict get $found average] * 1e3}] [lrange $worst 1 end]]
 }
 if {[llength $macros] || [llength $lanes]} {
     puts $handle ""
     puts $handle "Drop at each macro's node in the analysis, to which the drop inside the macro adds (mV)"
     puts $handle [format "  %-22s %8s %8s" macro VDD VSS]
-    foreach name [dict keys [lindex $drops 0 5]] {
-        puts $handle [format "  %-22s %8.2f %8.2f" $name [expr {[dict get [lindex $drops 0 5] $name] * 1e3}] \
-            [expr {[dict get [lindex $drops 1 5] $name] * 1e3}]]
+    foreach name [dict keys [lindex $drops 0 4]] {
+        puts $handle [format "  %-22s %8.2f %8.2f" $name [expr {[dict get [lindex $drops 0 4] $name] * 1e3}] \
+            [expr {[dict get [lindex $drops 1 4] $name] * 1e3}]]
     }
 }
 foreach drop $drops {
     puts $handle ""
-    puts $handle [lindex $drop 4]
+    puts $handle [lindex $drop 3]
 }
 close $handle
 
 foreach drop $drops {
-    lassign $drop net values worst
-    array set found $values
+    lassign $drop net found worst
     puts [format "handoff power %s %s: %.2f mW drawn, %s worst drop %.2f mV (%.2f%%) at %s %s %s (%.3f, %.3f)" \
-        $design $corner [expr {$drawn * 1e3}] $net [expr {$found(worst) * 1e3}] $found(percent) {*}[lrange $worst 1 end]]
+        $design $corner [expr {$drawn * 1e3}] $net [expr {[dict get $found worst] * 1e3}] [dict get $found percent] \
+        {*}[lrange $worst 1 end]]
 }

@@ -44,6 +44,15 @@ if {[llength $ideal]} {
     exit 1
 }
 
+# Constraints as the timer holds them
+# The port budgets' reference pins and the stall bounds are computed from
+# this layout's clock arrivals at this corner, so they are written out with
+# every name and number resolved, for a timer that has none of our scripts.
+write_sdc -digits 6 $::env(HANDOFF_WRITTEN_SDC)
+set handle [open $::env(HANDOFF_LIBRARY_LIST) w]
+puts $handle [join $libraries \n]
+close $handle
+
 # Paths
 tee -quiet -variable setup_paths {report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1}
 tee -quiet -variable hold_paths {report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} -digits 1}
@@ -128,7 +137,7 @@ puts $handle "Constraints: $sdc"
 puts $handle "Libraries:"
 foreach lib $libraries { puts $handle "  $lib" }
 puts $handle ""
-puts $handle [format "Worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+puts $handle [format "Worst setup slack %.3f ps, worst hold slack %.3f ps" $setup $hold]
 puts $handle "Setup [string trim $totals]"
 puts $handle "Hold [string trim $hold_totals]"
 puts $handle ""

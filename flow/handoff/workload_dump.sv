@@ -1,17 +1,18 @@
-// Testbench with a value dump of the slot and of its measuring window
+// Testbench with a value dump of the slot's nets and of each lane's nets
 module handoff_workload;
 
   vfpu_tb bench ();
 
   string dump_file;
 
+  // Two levels hold the slot's own nets and the nets inside each lane. The
+  // cells' pins below them are left out, since each takes its net's value.
   initial begin
     if (!$value$plusargs("dump=%s", dump_file)) begin
       $fatal(1, "handoff_workload: no +dump=FILE given");
     end
     $dumpfile(dump_file);
-    $dumpvars(0, bench.dut);
-    $dumpvars(0, bench.measure_on);
+    $dumpvars(2, bench.dut);
   end
 
 endmodule
