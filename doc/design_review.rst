@@ -167,3 +167,184 @@ Four further cases were checked against the design without a change:
 - The top's drop analysis with too little lane current. Sign-off loads each
   lane with its own run's whole power (33.2 mW, 22.3 mW of it in the three
   macros), as the power plan states.
+
+Release 1.1: STATUS and its ECO
+-------------------------------
+
+Before the layout work of release 1.1, the interface specification and the
+ECO plan (doc/plan_eco.rst) were reviewed by a reviewer who had no part in
+them and was given those two documents alone. The reviewer worked concrete
+cases with edge numbers through resets, requests that meet, the ``clk`` to
+``axi_clk`` path of ``busy``, scan and the top's drop margin. The table keeps
+each finding, its severity as the review gave it, the fix and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Version bit 1 (``s_axi_rdata[9]``) loads a constant in release 1.0
+       and bit 0 does in 1.1, and bit 8 of 1.0 has the same next state as
+       several bits of 0x5646. Synthesis that drops constant registers or
+       merges equal ones would leave the ECO without its flip-flops.
+     - high
+     - None in the design: synthesis keeps every register under its own
+       name and polarity (the synthesis script's register policy). The plan
+       says so, and the patch step stops on a register that only one
+       netlist has.
+     - ``make eco-patch``: 5,734 endpoints in both netlists, 3 changed
+       (``s_axi_rdata[0]``, ``[8]``, ``[9]``). Sign-off equivalence and
+       rtl checks of ``vfpu_slot_eco`` pass (runs/ record eco-01-status).
+   * - E2
+     - The goal on rerouted nets counted 6 register outputs where the logic
+       has 10, left out the other leaves of ``s_axi_rdata[0]`` and the
+       inputs of resized cells (about 84 against 80), and the goal on added
+       cells had no margin.
+     - medium
+     - Goals recounted by path and net in the plan: at most 45 cells added
+       and 95 nets rerouted.
+     - Sign-off goals check of ``vfpu_slot_eco`` (34 added, 76 rerouted).
+   * - E3
+     - Resizing under locked placement, fill after the ECO and the clock
+       nets were not worked out for the frozen comparison.
+     - medium
+     - Repair sizes cells in place, fill is not a start cell of the
+       comparison, and the clock tree is among the kept items. The repair
+       keeps the release's margins, because a 15 ps hold margin tried for
+       the new paths raised every release path under it (466 buffers).
+     - Sign-off frozen check (placement, clock tree, pins, outline) and
+       placement check of ``vfpu_slot_eco``; 4 cells resized in place.
+   * - E4
+     - The dead-gate sweep could remove spare or tie cells, or a scan
+       multiplexer in front of a read data register.
+     - medium
+     - The sweep starts only from nets whose loads the ECO changed, never
+       removes registers, clock gates, taps or lanes, and lists what it
+       removes. Every flip-flop is a scan flop with its multiplexer inside.
+     - ``reports/5_route.eco.rpt`` (5 gates removed, all of the old cones);
+       ``make eco-checks``: scan shift through all 26 chains, and the chain
+       table equal to release 1.0's.
+   * - E5
+     - Leaves joined by name could take an inverted, buffered or merged
+       register, or the wrong branch of a port buffer.
+     - medium
+     - A leaf is the named pin of the register of that name, so its
+       polarity is the one that the patched cone expects. A port is taken
+       at its port buffer's output, where the released logic reads it.
+     - Sign-off equivalence of the ECO'd slot against the patched
+       synthesis, and its rtl check against the patched RTL.
+   * - E6
+     - Random simulation can miss a changed endpoint (estimated 2% to 14%
+       for one of them), and the miss would show only at sign-off.
+     - medium
+     - For this patch each changed bit differs at one read address, a
+       chance of 1 in 256 a word, so 4,096 words miss it with a chance of
+       about 1e-7. The report lists the changed endpoints. A miss in
+       general fails sign-off equivalence, as the plan says.
+     - ``make eco-patch`` report: exactly the three expected endpoints.
+   * - E7
+     - ``STATUS`` had reset value 0, but neither reset clears ``busy``: an
+       ``XFORM`` of 16 steps accepted at a register reset's first edge is
+       still counted by the first read after it.
+     - medium
+     - The register table now refers to the Status section, which gives
+       the case.
+     - Testbench run ``protocol`` (its STATUS cases): register resets with
+       work in flight and the first read after each.
+   * - E8
+     - A core reset of one edge between two ``axi_clk`` edges is never seen
+       by the register domain, against three statements that the ready
+       outputs are held low.
+     - medium
+     - The specification says that the register domain sees ``rst_n`` only
+       at ``axi_clk`` edges.
+     - Testbench run ``protocol``: one-edge core resets at both parities.
+   * - E9
+     - The reset's first ``axi_clk`` edge is R0 or R0 + 1 by parity, and in
+       the second case a ``FLAGS`` read there already returns 0.
+     - medium
+     - Both cases are stated in the AXI4-Lite section.
+     - Testbench run ``protocol``: accesses at the reset's first
+       ``axi_clk`` edge for R0 of both parities.
+   * - E10
+     - The first read after a core reset shows earlier work only for resets
+       of up to 6 or 7 edges by parity, not 10 as the text suggested.
+     - low
+     - The Status section gives the rule (a read at R0 + 9 or earlier) and
+       the lengths with their parity.
+     - Testbench run ``protocol``: core resets of 2, 6, 7, 8 and 10 edges
+       at both parities, with the first read after each.
+   * - E11
+     - The plan did not say whether a no-operation instruction sets
+       ``held_valid``.
+     - medium
+     - The plan states it: only ``FMA`` and ``XFORM`` set it.
+     - Testbench run ``protocol``: no-operation instructions alone and
+       behind an ``FMA``, at both parities.
+   * - E12
+     - If ``uop_any`` depended on the lane mask, ``busy`` would miss
+       micro-ops with every lane masked.
+     - medium
+     - The plan states that it does not, and names what it is.
+     - Testbench run ``protocol``: ``FMA`` and ``XFORM`` with
+       ``LANE_MASK`` = 0 and with one lane.
+   * - E13
+     - The listed cases read only at the edges where ``busy`` changes, so
+       dropping one valid bit from the OR would go unseen. Reads beside
+       writes of ``CTRL``, ``LANE_MASK`` and ``FLAGS`` and the decode of
+       nearby addresses were not tested.
+     - medium
+     - More cases in the bench.
+     - Testbench run ``protocol``: one ``FMA`` read at every offset from -2
+       to 13 of its acceptance, reads beside those writes, and reads of
+       0x01, 0x02, 0x0D, 0x0F, 0x11, 0x13, 0x14, 0x18, 0x90 and 0xFC.
+       Sign-off mutants of ``vfpu_slot_eco``.
+   * - E14
+     - The timing of the ``busy`` path across the die was assumed, not
+       shown.
+     - medium
+     - Measured on the ECO'd slot: launch at the ``clk`` edge before the
+       ``axi_clk`` edge (1.25 ns), slack +617 ps at SS, hold +21.1 ps at FF
+       into ``s_axi_rdata[0]``. The constraints relate the two clocks, with
+       no clock group or false path between them.
+     - Sign-off slack check of ``vfpu_slot_eco``; the path reports in runs/
+       record eco-01-status.
+   * - E15
+     - Capture across the two clocks' chains is not observed by a one-clock
+       capture, no pattern generation measures the new gates, and a
+       sentence on shift mode was wrong.
+     - medium
+     - The plan now says so and the sentence is gone. Test coverage of
+       the new gates stays unmeasured, because the project runs no pattern
+       generation.
+     - Open: no ATPG. Chain table and shift through every chain in
+       ``make eco-checks``.
+   * - E16
+     - The drop argument ("the new cells switch only when busy or the
+       address changes") was wrong, and 0.03 points of margin needed a
+       measurement and a rule.
+     - medium
+     - The plan gives the measurement, its settings and the action if the
+       limit is passed.
+     - Sign-off ir check of ``vfpu_slot_eco``: 1.472%, the same as release
+       1.0 to four digits.
+   * - E17
+     - It was unclear whether the ECO starts from the released database or
+       from a rebuild, and a rebuild that differs would break the frozen
+       comparison.
+     - medium
+     - The ECO starts from the rebuilt database only when its final
+       database and DEF equal the release run's byte for byte
+       (``eco/release-1.0.sha256``); else ``make eco-base`` stops it.
+     - ``make eco-base``, shown failing on an altered DEF.
+   * - E18
+     - Wording of the Status table and the hold buffer count.
+     - low
+     - Reworded.
+     -

@@ -335,7 +335,7 @@ logic from the ``rst_n`` pin, the others come from registers.
        low to the cycle after the first ``axi_clk`` edge with it high.
    * - Transform
      - After an ``XFORM`` of S steps is accepted at edge e, the cycles up to
-       edge e + 3S - 1.
+       edge e + 3S - 1. A core reset clears the sequencer and ends it.
 
 The core therefore never sees ``issue_valid`` high and ``issue_stall`` low at
 an edge at which the slot refuses the instruction. An instruction driven at
@@ -496,7 +496,7 @@ After a core reset of L edges, ``rst_n`` is first high again at edge
 r = R0 + L, and the first access can be accepted at r + 2 if r is an
 ``axi_clk`` edge and at r + 3 otherwise (see `Resets`_). That first read
 shows work from before the reset only if it comes no later than R0 + 9, which
-takes L <= 7 (L <= 6 when r is an ``axi_clk`` edge). After a core reset of 8
+takes L <= 7 when r is an ``axi_clk`` edge and L <= 6 otherwise. After a core reset of 8
 edges or more it returns 0, unless an instruction was accepted after the
 release and before the read's accepting edge, which can happen because
 instructions are accepted from r + 1.
@@ -529,7 +529,8 @@ The ready outputs come from ``axi_clk`` registers. They are low in every
 the ``axi_clk`` edge before it. The register domain sees ``rst_n`` only at
 ``axi_clk`` edges, so a core reset that spans no ``axi_clk`` edge (one edge
 between two ``axi_clk`` edges) leaves the ready outputs and the accesses
-alone. As AXI requires, the master holds its valid
+alone. The core domain still acts on it, so a read of ``FLAGS`` after it
+returns 0. As AXI requires, the master holds its valid
 outputs low while ``axi_rst_n`` is low.
 
 An access whose ready output rose at the last ``axi_clk`` edge before a core
@@ -550,7 +551,9 @@ Where requests meet
 
 The table covers every pair of requests that can meet on one register,
 address or resource, with the outcome of the RTL. The last column names the
-testbench runs (``make sim``) that check it. An instruction and a load
+testbench runs (``make sim``) that check it. In release 1.1 the run
+``protocol`` also runs every ``STATUS`` case (``make eco-sim``), and
+``+test=status`` runs them alone. An instruction and a load
 on their own ports never block each other, and their only common resource is
 the register file.
 
@@ -644,16 +647,16 @@ the register file.
      - The read returns ``busy`` as it stood before the edge, so the
        instruction is not counted. A read at the next ``axi_clk`` edge
        counts it.
-     - ``status``
+     - ``protocol``
    * - Read of ``STATUS`` and the last beat of the work in flight
      - A read at the edge that puts the last beat on the port returns 1, and
        a read at the edge after it returns 0. Only one of the two is an
        ``axi_clk`` edge.
-     - ``status`` (both parities of the last beat's edge)
+     - ``protocol`` (both parities of the last beat's edge)
    * - Write of ``STATUS`` or ``ID``
      - Ignored, with an OKAY response, and a read of the same register at
        the same edge is not affected.
-     - ``status``, ``protocol``
+     - ``protocol``
    * - Read of ``FLAGS`` and a flagged beat at the same edge
      - The read returns ``FLAGS`` as it stood before the edge, so the
        beat's flags appear only in a later read.
@@ -704,14 +707,15 @@ the register file.
        0, or 1 if an instruction was accepted after the release and before
        the read's edge. After shorter resets it can still show the micro-ops
        issued before the reset (see `Status`_).
-     - ``status`` (core resets of 2, 6, 7, 8 and 10 edges starting at both
-       parities against ``axi_clk``, in the middle of an ``XFORM`` and of an
-       ``FMA`` stream, and the first read after each)
+     - ``protocol`` (core resets of 1, 2, 6, 7, 8, 9 and 10
+       edges starting at both parities against ``axi_clk``, in the middle of
+       an ``XFORM`` and of an ``FMA`` stream, and the first read after each)
    * - Register reset while ``STATUS`` shows work in flight
      - ``busy`` is not affected. The first read after the reset returns it
        as usual.
-     - ``status`` (register reset in the middle of an ``XFORM``, and the
-       first read after it)
+     - ``protocol`` (register resets of 1 to 5 ``axi_clk`` edges with an
+       ``FMA``, and of 10 with an ``XFORM`` of 16 steps, accepted at the
+       first edge, and the first read after each)
    * - The two resets against each other
      - The order is free. Each reset may be asserted and released while the
        other domain runs, and each acts as `Resets`_ gives.
