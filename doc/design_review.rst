@@ -171,9 +171,11 @@ Four further cases were checked against the design without a change:
 Release 1.1: STATUS and its ECO
 -------------------------------
 
-Before the layout work of release 1.1, the interface specification and the
-ECO plan (doc/plan_eco.rst) were reviewed by a reviewer who had no part in
-them and was given those two documents alone. The reviewer worked concrete
+The interface specification and the ECO plan (doc/plan_eco.rst) of release
+1.1 were reviewed by a reviewer who had no part in them and was given those
+two documents alone. The review began after a first trial of the ECO's
+layout stage and before the layout run of the release (runs/ record
+eco-01-status), and the plan's goals were recounted from its findings. The reviewer worked concrete
 cases with edge numbers through resets, requests that meet, the ``clk`` to
 ``axi_clk`` path of ``busy``, scan and the top's drop margin. The table keeps
 each finding, its severity as the review gave it, the fix and the test or

@@ -28,3 +28,18 @@ vfpu_slot,setup_slack_ns,0.022357
 vfpu_slot,synth_cells,6114
 vfpu_slot,timed_endpoints,11256
 vfpu_slot,wire_length_um,342806
+vfpu_slot_eco,bench_fp16_fma_per_lane_cycle,2
+vfpu_slot_eco,bench_fp32_fma_per_lane_cycle,1
+vfpu_slot_eco,cell_area_um2,1808.28
+vfpu_slot_eco,core_area_um2,91761.6
+vfpu_slot_eco,die_area_um2,91850.9
+vfpu_slot_eco,excepted_endpoints,3
+vfpu_slot_eco,exceptions,5
+vfpu_slot_eco,hold_slack_ns,0.00679
+vfpu_slot_eco,max_delays_ns,1.69334
+vfpu_slot_eco,period_ns,1.25
+vfpu_slot_eco,power_mw,204.722
+vfpu_slot_eco,setup_slack_ns,0.022357
+vfpu_slot_eco,synth_cells,6111
+vfpu_slot_eco,timed_endpoints,11256
+vfpu_slot_eco,wire_length_um,343147
