@@ -229,7 +229,7 @@ run that covers it.
      - The sweep starts only from nets whose loads the ECO changed, never
        removes registers, clock gates, taps or lanes, and lists what it
        removes. Every flip-flop is a scan flop with its multiplexer inside.
-     - ``reports/5_route.eco.rpt`` (5 gates removed, all of the old cones);
+     - ``reports/5_route.eco.rpt`` (6 cells removed, all of the old cones, the tie cell of the old constant among them);
        ``make eco-checks``: scan shift through all 26 chains, and the chain
        table equal to release 1.0's.
    * - E5

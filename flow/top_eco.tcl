@@ -119,10 +119,11 @@ source $::env(ECO_PATCH_TCL)
 
 # Dead gates
 # A gate is dead when none of its outputs reaches a pin or a port. Removing
-# one can leave its drivers dead in turn.
+# one can leave its drivers dead in turn. Tie cells count as gates: the
+# release's constant 0 of ID bit 9 is one.
 proc eco_dead {inst} {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} { return 0 }
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} { return 0 }
     if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAPCELL)} [$master getName]]} { return 0 }
     foreach term [$inst getITerms] {
         if {![$term isOutputSignal]} continue

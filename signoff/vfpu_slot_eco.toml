@@ -58,8 +58,8 @@ reason = "every access gets an OKAY response; reads and writes of unused address
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold10094", "hold11515", "u_collect._1853_", "u_csr._244_", "u_csr._245_"]
-reason = "gates of the released read data cones of s_axi_rdata[0], [8] and [9] (two hold buffers, two multiplexer gates, one inverter) that the ECO leaves driving nothing, removed by its dead-gate sweep"
+except = ["hold10094", "hold11515", "u_collect._1853_", "u_csr._244_", "u_csr._245_", "u_csr.s_axi_rdata[9]$_DFF_P__6377"]
+reason = "gates of the released read data cones of s_axi_rdata[0], [8] and [9] (two hold buffers, two multiplexer gates, one inverter, and the tie cell of the constant 0 of ID bit 9) that the ECO leaves driving nothing, removed by its dead-gate sweep"
 
 # Goals on the frozen figures, from the patch's size (27 cells in the cones
 # of 3 endpoints); the plan of the ECO gives the reasoning.
