@@ -233,3 +233,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - every figure as in signoff-08-outline
+   * - `eco-01-status <eco-01-status.rst>`_
+     - faa34b1, and b017d0d for the tie cell
+     - SIGNOFF PASS of the ECO'd slot, frozen against release 1.0
+     - +22.4 top
+     - 0
+     - +6.8 FF, +6.6 FF after b017d0d
+     - 0
+     - 0
+     - 34 cells added, 5 removed (6 after b017d0d), 4 resized, 76 nets rerouted
