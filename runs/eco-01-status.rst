@@ -151,7 +151,7 @@ The run with ``--record`` at commit faa34b1, on the same layout:
      - 6,111 (220,435)
    * - Placed standard cells at the top
      - 14,181
-     - 14,210
+     - 14,210 (14,209 after the tie cell fix)
    * - Mutants caught, all and control
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
@@ -163,7 +163,7 @@ The run with ``--record`` at commit faa34b1, on the same layout:
      - clean
 
 ``make eco-checks`` passed on the ECO'd slot: flat timing +22.6 ps setup at
-SS and +8.9 ps hold at FF, insertion 445.1 ps and skew 43.6 ps at SS, cells
+SS and +8.9 ps hold at FF (+8.4 ps after the tie cell fix), insertion 445.1 ps and skew 43.6 ps at SS, cells
 (SLVT 1.5%, none withdrawn), scan shift through all 26 chains with the same
 count, lengths and inversions as release 1.0, the four-state reset and the
 views.

@@ -242,3 +242,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 34 cells added, 5 removed (6 after b017d0d), 4 resized, 76 nets rerouted
+   * - `release-1.1 <release-1.1.rst>`_
+     - b017d0d, from a clean checkout
+     - SIGNOFF PASS lane, slot and ECO'd slot, in make signoff and with --release
+     - +35.7 lane, +22.4 slot and ECO'd slot
+     - 0
+     - +13.6 lane, +12.7 slot, +6.6 ECO'd slot
+     - 0
+     - 0
+     - ECO 34 cells added, 6 removed, 4 resized, 76 nets rerouted
