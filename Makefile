@@ -227,6 +227,7 @@ clean:
 -include checks/survivors.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include slot8/slot8.mk
 
 .PHONY: flow
 flow: $(FLOW_TARGETS)
