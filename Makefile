@@ -232,12 +232,14 @@ clean:
 .PHONY: flow
 flow: $(FLOW_TARGETS)
 
-# Every layout result from the committed sources, release 1.1's ECO, then
-# the project's checks on both releases
+# Every layout result from the committed sources, release 1.1's ECO and the
+# eight-lane derivative, then the project's checks on each slot
 all: flow
 	$(MAKE) eco-gds eco-views
+	$(MAKE) slot8-top
 	$(MAKE) checks
 	$(MAKE) eco-checks
+	$(MAKE) slot8-checks
 
 # Continuous integration
 # The reference model's self-test, then side by side: the sign-off command's
@@ -286,9 +288,11 @@ pictures:
 
 # Sign-off
 # Both levels of release 1.0 from their sources to GDS, then the ECO of
-# release 1.1 on the released slot. The sign-off command runs on the lane, on
-# the slot and on the ECO'd slot, and the project's own checks on both slots.
-# Misses stand in signoff/pending with their figures.
+# release 1.1 on the released slot, then both levels of the eight-lane
+# derivative. The sign-off command runs on every level, and the project's
+# own checks on each slot. The derivative's levels are all run even when one
+# fails, and the target fails at the end. Misses stand in signoff/pending
+# with their figures.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-gds lane-abstract
@@ -299,3 +303,4 @@ signoff:
 	signoff run signoff/vfpu_slot_eco.toml
 	$(MAKE) checks
 	$(MAKE) eco-checks
+	$(MAKE) slot8-signoff

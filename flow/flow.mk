@@ -17,18 +17,20 @@ LAYOUT_LEF_ARGS = $(foreach lef,$(1),--lef $(lef))
 # Settings by level
 PLACE_DENSITY ?= 0.60
 TAP_DISTANCE ?= 25
+LANE_PDN_TCL ?= flow/pdn_lane.tcl
+TOP_PDN_TCL ?= flow/pdn_top.tcl
 
 LANE_ENV = DESIGN=vfpu_lane OUT_DIR=$(LANE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) DONT_USE_TCL=$(CELLS_TCL) \
 	EXTRA_LEFS="$(MACRO_LEF)" EXTRA_LIBS="$(MACRO_LIB)" \
-	SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 PDN_TCL=flow/pdn_lane.tcl \
+	SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 PDN_TCL=$(LANE_PDN_TCL) \
 	TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(PLACE_DENSITY) SCAN_CHAINS="clk 4 0"
 
 TOP_CHAIN := $(shell echo $$((4 * $(LANES))))
 TOP_ENV = DESIGN=vfpu_slot OUT_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) DONT_USE_TCL=$(CELLS_TCL) \
 	EXTRA_LEFS="$(ABSTRACT_DIR)/vfpu_lane.lef" EXTRA_LIBS="$(ABSTRACT_DIR)/vfpu_lane_%CORNER%.lib" \
-	SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PDN_TCL=flow/pdn_top.tcl \
+	SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PDN_TCL=$(TOP_PDN_TCL) \
 	TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(PLACE_DENSITY) \
 	SCAN_CHAINS="clk 1 $(TOP_CHAIN) axi_clk 1 $(shell echo $$(($(TOP_CHAIN) + 1)))"
 
@@ -52,7 +54,7 @@ $(LANE_DIR)/floorplan/floorplan.json: $(LANE_NETLIST) FORCE
 
 $(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/floorplan/floorplan.json $(LANE_NETLIST) $(CELLS_TCL) FORCE
 	$(call layout_stage,$(LANE_DIR),$(LANE_ENV),1_floorplan,flow/floorplan.tcl, \
-		$(LANE_NETLIST) $(LANE_SDC_FILES) $(LANE_DIR)/floorplan/floorplan.json flow/pdn_lane.tcl)
+		$(LANE_NETLIST) $(LANE_SDC_FILES) $(LANE_DIR)/floorplan/floorplan.json $(LANE_PDN_TCL))
 
 $(LANE_DIR)/2_global_place.odb: $(LANE_DIR)/1_floorplan.odb FORCE
 	$(call layout_stage,$(LANE_DIR),$(LANE_ENV),2_global_place,flow/global_place.tcl, \
@@ -106,7 +108,7 @@ $(TOP_DIR)/floorplan/floorplan.json: $(TOP_NETLIST) $(ABSTRACT_DIR)/vfpu_lane.le
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_VIEWS) $(CELLS_TCL) FORCE
 	$(call layout_stage,$(TOP_DIR),$(TOP_ENV),1_floorplan,flow/floorplan.tcl, \
-		$(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_VIEWS) flow/pdn_top.tcl)
+		$(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_VIEWS) $(TOP_PDN_TCL))
 
 $(TOP_DIR)/2_global_place.odb: $(TOP_DIR)/1_floorplan.odb FORCE
 	$(call layout_stage,$(TOP_DIR),$(TOP_ENV),2_global_place,flow/global_place.tcl, \

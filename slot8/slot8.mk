@@ -79,12 +79,16 @@ slot8-top: slot8-top-place
 slot8-checks:
 	$(S8_MAKE) checks
 
-# Sign-off of both levels, the lane first, since the slot reads its report
+# Sign-off of both levels, the lane first, since the slot reads its report,
+# then the project's checks on the slot
 slot8-signoff: slot8-top
-	signoff run signoff/vfpu_lane8.toml
-	signoff run signoff/vfpu_slot8.toml
+	@status=0; \
+	signoff run signoff/vfpu_lane8.toml || status=1; \
+	signoff run signoff/vfpu_slot8.toml || status=1; \
+	$(MAKE) --no-print-directory slot8-checks || status=1; \
+	exit $$status
 
-# The placed lane's early sign-off
-slot8-early:
-	$(S8_MAKE) lane-detail-place
+# The placed lane with its floorplan and scan checks, and its early sign-off
+slot8-early: slot8-src
+	$(S8_MAKE) lane-detail-place lane-check
 	signoff run signoff/vfpu_lane8.toml --early $(S8_DIR)/lane/$(LANE_CHECK_STAGE).def --out $(EARLY_DIR)/vfpu_lane8
