@@ -242,24 +242,33 @@ all: flow
 	$(MAKE) slot8-checks
 
 # Continuous integration
-# The reference model's self-test, then side by side: the sign-off command's
-# function checks on each level, the lane through placement with its
-# floorplan and scan checks, the placed lane netlist proved against the RTL
-# and the early sign-off of both levels, and the surviving mutants beside the
-# original lane. Each sign-off run gets its own folder, since a run empties
-# it.
+# The reference model's self-test at six and eight lanes, then side by side:
+# the sign-off command's function checks, the lanes through placement with
+# their floorplan and scan checks, the placed lane netlist proved against
+# the RTL, the early sign-off of each level, and the surviving mutants
+# beside the original lane. Mutants and coverage run on the lane and on the
+# derivative's slot. The released slots' RTL is frozen, and vfpu_lane8's is
+# vfpu_lane's, so their mutants and coverage run whole in make signoff
+# instead. Each sign-off run gets its own folder, since a run empties it.
 CI_SIGNOFF := $(BUILD)/signoff-ci
 CI_CHECKS := lock,design,bench,mutants,coverage
+CI_CHECKS_FROZEN := lock,design,bench
 
-.PHONY: ci ci-layout ci-signoff-vfpu_lane ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco
+.PHONY: ci ci-layout ci-signoff-vfpu_lane ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco \
+	ci-signoff-vfpu_lane8 ci-signoff-vfpu_slot8
 ci:
 	python3 -m unittest model.test_model
 	$(MAKE) eco-model
-	$(MAKE) -j5 --output-sync=target ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco ci-signoff-vfpu_lane \
-		ci-layout survivors
+	$(MAKE) slot8-model
+	$(MAKE) synth-lane
+	$(MAKE) -j7 --output-sync=target ci-signoff-vfpu_slot8 ci-signoff-vfpu_lane ci-signoff-vfpu_slot \
+		ci-signoff-vfpu_slot_eco ci-signoff-vfpu_lane8 ci-layout slot8-early survivors
 
-ci-signoff-vfpu_lane ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco:
+ci-signoff-vfpu_lane ci-signoff-vfpu_slot8:
 	signoff run signoff/$(@:ci-signoff-%=%).toml --only $(CI_CHECKS) --out $(CI_SIGNOFF)/$(@:ci-signoff-%=%)
+
+ci-signoff-vfpu_slot ci-signoff-vfpu_slot_eco ci-signoff-vfpu_lane8:
+	signoff run signoff/$(@:ci-signoff-%=%).toml --only $(CI_CHECKS_FROZEN) --out $(CI_SIGNOFF)/$(@:ci-signoff-%=%)
 
 ci-layout:
 	$(MAKE) ci-flow

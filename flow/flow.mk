@@ -17,6 +17,8 @@ LAYOUT_LEF_ARGS = $(foreach lef,$(1),--lef $(lef))
 # Settings by level
 PLACE_DENSITY ?= 0.60
 TAP_DISTANCE ?= 25
+# A grid script of another build may source the release's, so both are
+# inputs of the floorplan.
 LANE_PDN_TCL ?= flow/pdn_lane.tcl
 TOP_PDN_TCL ?= flow/pdn_top.tcl
 
@@ -54,7 +56,7 @@ $(LANE_DIR)/floorplan/floorplan.json: $(LANE_NETLIST) FORCE
 
 $(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/floorplan/floorplan.json $(LANE_NETLIST) $(CELLS_TCL) FORCE
 	$(call layout_stage,$(LANE_DIR),$(LANE_ENV),1_floorplan,flow/floorplan.tcl, \
-		$(LANE_NETLIST) $(LANE_SDC_FILES) $(LANE_DIR)/floorplan/floorplan.json $(LANE_PDN_TCL))
+		$(LANE_NETLIST) $(LANE_SDC_FILES) $(LANE_DIR)/floorplan/floorplan.json flow/pdn_lane.tcl $(LANE_PDN_TCL))
 
 $(LANE_DIR)/2_global_place.odb: $(LANE_DIR)/1_floorplan.odb FORCE
 	$(call layout_stage,$(LANE_DIR),$(LANE_ENV),2_global_place,flow/global_place.tcl, \
@@ -108,7 +110,7 @@ $(TOP_DIR)/floorplan/floorplan.json: $(TOP_NETLIST) $(ABSTRACT_DIR)/vfpu_lane.le
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_VIEWS) $(CELLS_TCL) FORCE
 	$(call layout_stage,$(TOP_DIR),$(TOP_ENV),1_floorplan,flow/floorplan.tcl, \
-		$(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_VIEWS) $(TOP_PDN_TCL))
+		$(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_DIR)/floorplan/floorplan.json $(ABSTRACT_VIEWS) flow/pdn_top.tcl $(TOP_PDN_TCL))
 
 $(TOP_DIR)/2_global_place.odb: $(TOP_DIR)/1_floorplan.odb FORCE
 	$(call layout_stage,$(TOP_DIR),$(TOP_ENV),2_global_place,flow/global_place.tcl, \

@@ -57,8 +57,10 @@ slot8-sim: $(S8_SOURCES)
 S8_MAKE = $(MAKE) --no-print-directory BUILD=$(S8_DIR) CELLS_DIR=$(CELLS_DIR) LANE_SYNTH=$(LANE_SYNTH) \
 	LANES=$(S8_LANES) TOP_FILES="$(S8_TOP_FILES)" $(S8_SETTINGS)
 
-# Settings of the derivative's layout, by stage
-S8_SETTINGS ?=
+# Settings of the derivative's layout
+# Its own grids at both levels, and a longer H-tree segment, which keeps six
+# buffers from the clock pin to every lane pin on the longer trunk.
+S8_SETTINGS ?= LANE_PDN_TCL=slot8/pdn_lane.tcl TOP_PDN_TCL=slot8/pdn_top.tcl HTREE_SEGMENT=125
 
 slot8-synth: $(S8_SOURCES)
 	$(MAKE) --no-print-directory synth-lane
