@@ -436,7 +436,9 @@ collection at the edge where a beat is put on the result port, and is reset by
 The version in ``ID`` names the register map. Release 1.0 of the slot has
 version 1 and no ``STATUS``, so address 0x10 reads 0 there. Release 1.1 has
 version 2 and adds ``STATUS``. With 6 lanes ``ID`` reads 0x5646_0106 in
-release 1.0 and 0x5646_0206 in release 1.1.
+release 1.0 and 0x5646_0206 in release 1.1. The eight-lane derivative keeps
+release 1.1's register map, and its ``ID`` reads 0x5646_0208 (version 2,
+8 lanes).
 
 Status
 ------

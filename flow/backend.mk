@@ -32,8 +32,10 @@ LANE_ROUTE_ENV = $(LANE_ENV) SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(RO
 SIGNOFF_PARASITICS ?=
 LANE_ECO_ENV = $(LANE_ROUTE_ENV) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)
 
-# The stage that finishing reads: 5_route, or the ECO's 5_1_eco
+# The stage that finishing reads: 5_route, or the ECO's 5_1_eco, whose script
+# is LANE_ECO_TCL
 LANE_ROUTED_STAGE ?= 5_route
+LANE_ECO_TCL ?= flow/eco.tcl
 LANE_FINISH_ENV = $(LANE_ENV) ROUTED_STAGE=$(LANE_ROUTED_STAGE)
 
 .PHONY: lane-cts lane-route lane-eco lane-final lane-gds lane-views
@@ -54,7 +56,7 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb FORCE
 		$(LANE_DIR)/4_cts.odb $(LANE_SDC_FILES) $(BACKEND_SCRIPTS))
 
 $(LANE_DIR)/5_1_eco.odb: $(LANE_DIR)/5_route.odb FORCE
-	$(call layout_stage,$(LANE_DIR),$(LANE_ECO_ENV),5_1_eco,flow/eco.tcl, \
+	$(call layout_stage,$(LANE_DIR),$(LANE_ECO_ENV),5_1_eco,$(LANE_ECO_TCL), \
 		$(LANE_DIR)/5_route.odb $(LANE_SDC_FILES) $(BACKEND_SCRIPTS))
 
 # Finishing writes 6_final.odb and .def, and final.def, .v and .spef beside

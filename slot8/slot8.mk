@@ -26,7 +26,13 @@ $(S8_SOURCES): FORCE
 		patch -s -p1 -d $(S8_SRC).new < $(ECO_PATCH) && \
 		patch -s -p1 -d $(S8_SRC).new < $(S8_PATCH) && \
 		(cd $(S8_SRC).new && python3 model/gen_cases.py > /dev/null) && \
+		$(call s8_same_lane,$(S8_SRC).new) && \
 		rm -rf $(S8_SRC) && mv $(S8_SRC).new $(S8_SRC) && sha256sum $(ECO_PATCH) $(S8_PATCH) > $@)
+
+# The derivative's lane must be release 1.0's, since vfpu_lane8 is laid out
+# from release 1.0's lane netlist.
+s8_same_lane = { diff -r rtl/lane $(1)/rtl/lane && diff -r rtl/common $(1)/rtl/common; } > /dev/null || \
+	{ echo "slot8: FAIL the patched sources change the lane's RTL"; exit 1; }
 
 # The model's own tests at eight lanes, and the testbench runs
 slot8-model: $(S8_SOURCES)
@@ -58,9 +64,11 @@ S8_MAKE = $(MAKE) --no-print-directory BUILD=$(S8_DIR) CELLS_DIR=$(CELLS_DIR) LA
 	LANES=$(S8_LANES) TOP_FILES="$(S8_TOP_FILES)" $(S8_SETTINGS)
 
 # Settings of the derivative's layout
-# Its own grids at both levels, and a longer H-tree segment, which keeps six
-# buffers from the clock pin to every lane pin on the longer trunk.
-S8_SETTINGS ?= LANE_PDN_TCL=slot8/pdn_lane.tcl TOP_PDN_TCL=slot8/pdn_top.tcl HTREE_SEGMENT=125
+# Its own grids at both levels, a longer H-tree segment, which keeps six
+# buffers from the clock pin to every lane pin on the longer trunk, and an
+# ECO stage on the routed lane for the scan_en tree's slews.
+S8_SETTINGS ?= LANE_PDN_TCL=slot8/pdn_lane.tcl TOP_PDN_TCL=slot8/pdn_top.tcl HTREE_SEGMENT=125 \
+	LANE_ROUTED_STAGE=5_1_eco LANE_ECO_TCL=slot8/lane_eco.tcl
 
 slot8-synth: $(S8_SOURCES)
 	$(MAKE) --no-print-directory synth-lane
@@ -90,7 +98,27 @@ slot8-signoff: slot8-top
 	$(MAKE) --no-print-directory slot8-checks || status=1; \
 	exit $$status
 
-# The placed lane with its floorplan and scan checks, and its early sign-off
+# The placed lane with its floorplan and scan checks, its netlist proved
+# against the RTL and its early sign-off, then the top's early sign-off on
+# its synthesized netlist with the routed lane's views
 slot8-early: slot8-src
 	$(S8_MAKE) lane-detail-place lane-check
+	$(S8_MAKE) equiv-lane-placed
 	signoff run signoff/vfpu_lane8.toml --early $(S8_DIR)/lane/$(LANE_CHECK_STAGE).def --out $(EARLY_DIR)/vfpu_lane8
+	$(S8_MAKE) synth-top lane-abstract
+	signoff run signoff/vfpu_slot8.toml --early $(S8_DIR)/top/synth/vfpu_slot.v --out $(EARLY_DIR)/vfpu_slot8
+
+# Layout pictures of the derivative for the README: placed lane and slot,
+# the slot's global-route congestion, and the routed slot from its GDS
+.PHONY: slot8-pictures
+slot8-pictures:
+	@mkdir -p $(PICTURE_DIR) doc/images
+	klayout -zz -r flow/picture.py -rd layout=$(S8_DIR)/lane/$(PICTURE_STAGE).def \
+		-rd lefs="$(LAYOUT_LEFS)" -rd png=$(PICTURE_DIR)/vfpu_lane8.png
+	klayout -zz -r flow/picture.py -rd layout=$(S8_DIR)/top/$(PICTURE_STAGE).def \
+		-rd lefs="$(LAYOUT_LEFS) $(S8_DIR)/lane/abstract/vfpu_lane.lef" -rd png=$(PICTURE_DIR)/vfpu_slot8.png
+	convert \( $(PICTURE_DIR)/vfpu_slot8.png -resize 480x370 \) \( $(PICTURE_DIR)/vfpu_lane8.png -resize 480x370 \) \
+		-bordercolor white -border 4 -background white -gravity center +append -colors 32 PNG8:doc/images/slot8_placed.png
+	convert $(S8_DIR)/top/reports/5_route.congestion.png -resize 800x -colors 32 PNG8:doc/images/slot8_congestion.png
+	klayout -zz -r flow/routed_picture.py -rd gds=$(S8_DIR)/top/final.gds -rd png=$(PICTURE_DIR)/vfpu_slot8_routed.png -rd width=720
+	convert $(PICTURE_DIR)/vfpu_slot8_routed.png -colors 32 PNG8:doc/images/slot8_routed.png
