@@ -13,6 +13,22 @@ vfpu_lane,setup_slack_ns,0.035691
 vfpu_lane,synth_cells,35813
 vfpu_lane,timed_endpoints,15016
 vfpu_lane,wire_length_um,190456
+vfpu_lane8,bench_fp16_fma_per_cycle,16
+vfpu_lane8,bench_fp16_fma_per_lane_cycle,2
+vfpu_lane8,bench_fp32_fma_per_cycle,8
+vfpu_lane8,bench_fp32_fma_per_lane_cycle,1
+vfpu_lane8,cell_area_um2,4817.98
+vfpu_lane8,core_area_um2,10187.3
+vfpu_lane8,die_area_um2,10690.8
+vfpu_lane8,excepted_endpoints,0
+vfpu_lane8,exceptions,2
+vfpu_lane8,hold_slack_ns,0.012992
+vfpu_lane8,period_ns,1.25
+vfpu_lane8,power_mw,33.2955
+vfpu_lane8,setup_slack_ns,0.037217
+vfpu_lane8,synth_cells,35813
+vfpu_lane8,timed_endpoints,15016
+vfpu_lane8,wire_length_um,195183
 vfpu_slot,bench_fp16_fma_per_lane_cycle,2
 vfpu_slot,bench_fp32_fma_per_lane_cycle,1
 vfpu_slot,cell_area_um2,1806.08
