@@ -32,6 +32,10 @@ alone (the same testbench, lane modules only) left three more.
    * - lane 92
      - ``vfpu_lane.sv:92``, ``load_valid_s2`` stuck at 1
      - Survives. Reasoned unreachable, see below.
+   * - slot8 5
+     - ``vfpu_lzc.sv:29``, the same count for the FP16 product ar*bi
+       (``u_imag``)
+     - Survives. Reasoned unreachable, see "Eight-lane slot" below.
 
 The new cases sweep one term (second product, first product or addend) 0 to
 2p - 1 places below the top term with both sums exact, and cancel two
@@ -160,3 +164,51 @@ survivor:
   load valid with the same reset stage (``rst_stage1``). A run that sent
   loads into a lane in reset, outside the slot's protocol, saw 16 mismatches
   on ``b_out``.
+
+Eight-lane slot
+---------------
+
+The first whole sign-off run of vfpu_slot8, whose lanes are the release's
+lane RTL unchanged, caught 29 of 30 over all modules and 20 of 20 in control
+logic. Its one survivor (5) is the trailing-zero count again, this time in
+the imaginary tree: ``vfpu_lzc.sv:29``,
+``g_lane[6].u_lane.u_cfma.u_imag.g_trail16[0].u_trail_p1.value[466]``
+inverted at the output of a 2-bit select. Flattened as for ``trail_pair0``,
+bit 466 is ``value[3][2][1]``, the select's bit 1 for level 3, group 2, and
+its only reader is the level-4 select of group 1. The mutant moves the count
+of the FP16 product ar*bi in pair 0 by 2 whenever that product has 8 to 15
+trailing zeros. Because the product is kept up to a shift of 37 plus the
+count, the cut decision changes only at shifts of 46 and above (for 8
+trailing zeros the mutant keeps it up to 47 instead of 45). The argument
+given above for the real tree therefore carries over with ai*br as the top
+term, which must be at least 2^18 while the addend stays below 2^16, so the
+result overflows.
+
+``make survivors`` runs it as ``trail_imag0``. The existing phases hardly
+place ar*bi far enough below ai*br, so we added an eighth phase
+(``trail16_imag``) that builds the ``trail16`` operands with br and bi
+swapped and the imaginary addend near the top. It runs after the other
+seven, whose stimulus and per-phase counts stay as they were, and each run
+now has 240,000 operations. The run took 105 seconds on four CPUs.
+
+.. code-block:: text
+
+    mutant                operations  excited propagated mismatches  verdict
+    control_msb5              240000   164835     128296     129853  observed
+    control_near2_shared      240000    29066      14806          8  observed
+    control_near5             240000    64053      26196        314  observed
+    csel3_as_none             240000     4589          0          0  not observed
+    load_valid_s2             240000   102595          0          0  not observed
+    msb6_low                  240000    18661          0          0  not observed
+    near_reach1               240000    29066      13418          0  not observed
+    trail_imag0               240000    64000       2450          0  not observed
+    trail_pair0               240000    48036       2042          0  not observed
+    trail_pair1               240000    34066        578          0  not observed
+    survivors: PASS
+
+The count of ``trail_imag0`` differs in 64,000 operations and changes the
+edge-7 registers of ``u_imag`` in 2,450 (2,449 in ``trail16_imag`` and one
+in the loads phase), with no output difference. A copy of the testbench,
+which was not kept, sorted the 589 changed cuts of the first job (seed 1).
+They all had shifts between 46 and 52, and their results were 566
+overflows and 23 infinities or NaNs.

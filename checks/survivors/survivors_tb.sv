@@ -5,9 +5,9 @@ module survivors_tb;
 
   // Copy 0 is the original lane. The others are patched copies whose
   // module names carry the mutant's name, written by run.py.
-  localparam int MUTANTS = 9;
+  localparam int MUTANTS = 10;
   localparam int COPIES = MUTANTS + 1;
-  localparam int PHASES = 7;
+  localparam int PHASES = 8;
   localparam int RESET_CYCLES = 12;
   localparam int DRAIN_CYCLES = 12;
   localparam int FIRST_PRINTS = 3;
@@ -21,6 +21,7 @@ module survivors_tb;
   localparam int CONTROL_NEAR5 = 7;
   localparam int NEAR_REACH1 = 8;
   localparam int CSEL3_AS_NONE = 9;
+  localparam int TRAIL_IMAG0 = 10;
 
   localparam int PHASE_RANDOM32 = 0;
   localparam int PHASE_RANDOM16 = 1;
@@ -29,21 +30,23 @@ module survivors_tb;
   localparam int PHASE_TRAIL16 = 4;
   localparam int PHASE_ZERO16 = 5;
   localparam int PHASE_LOADS = 6;
+  localparam int PHASE_TRAIL16_IMAG = 7;
 
   string mutant_name [COPIES] = '{"original", "control_near2_shared", "trail_pair1", "msb6_low",
                                   "load_valid_s2", "trail_pair0", "control_msb5", "control_near5",
-                                  "near_reach1", "csel3_as_none"};
+                                  "near_reach1", "csel3_as_none", "trail_imag0"};
   string excited_name [COPIES] = '{"", "u_real.g_order[1].reach1 >= 0", "u_real.g_trail16[1].u_trail_p1.count",
                                    "u_real.u_round_low.msb", "load_valid_s2",
                                    "u_real.g_trail16[0].u_trail_p1.count", "u_real.u_round_low.msb",
                                    "u_real.g_order[1].reach1 >= 0", "u_real.g_order[1].reach1 >= 0",
-                                   "csel_s5"};
+                                   "csel_s5", "u_imag.g_trail16[0].u_trail_p1.count"};
   string propagated_name [COPIES] = '{"", "u_real edge-7 registers", "u_real edge-7 registers",
                                       "u_real.u_round_low result and flags", "register file words",
                                       "u_real edge-7 registers", "u_real.u_round_low result and flags",
                                       "u_real edge-7 registers", "u_real edge-7 registers",
-                                      "addend_fixed_s6"};
-  string phase_name [PHASES] = '{"random32", "random16", "near32", "near16", "trail16", "zero16", "loads"};
+                                      "addend_fixed_s6", "u_imag edge-7 registers"};
+  string phase_name [PHASES] = '{"random32", "random16", "near32", "near16", "trail16", "zero16", "loads",
+                               "trail16_imag"};
 
   typedef struct {
     int unsigned index;
@@ -120,6 +123,7 @@ module survivors_tb;
   `SURVIVORS_LANE(vfpu_lane_control_near5, u_control_near5, CONTROL_NEAR5)
   `SURVIVORS_LANE(vfpu_lane_near_reach1, u_near_reach1, NEAR_REACH1)
   `SURVIVORS_LANE(vfpu_lane_csel3_as_none, u_csel3_as_none, CSEL3_AS_NONE)
+  `SURVIVORS_LANE(vfpu_lane_trail_imag0, u_trail_imag0, TRAIL_IMAG0)
 
   initial begin
     clk = 1'b0;
@@ -300,8 +304,10 @@ module survivors_tb;
 
   // ai*bi large and on top, ar*br far below it with many trailing zeros.
   // ar*br keeps its own shift, where the window can cut it, only while the
-  // addend is near the top, so the addend is put there in most ops.
-  function automatic void trail16_pair(inout op_t op, input int pair);
+  // addend is near the top, so the addend is put there in most ops. For the
+  // imaginary tree br and bi swap roles, so that ai*br is on top and ar*bi
+  // far below, and the imaginary addend is the one put near the top.
+  function automatic void trail16_pair(inout op_t op, input int pair, input bit imag);
     int code2;
     int code1;
     int field_a;
@@ -338,8 +344,8 @@ module survivors_tb;
       cr = {1'(below(2)), 5'(field_c), fraction16()};
     end
     op.a[32*pair +: 32] = {ai, ar};
-    op.b[32*pair +: 32] = {bi, br};
-    op.c[32*pair +: 32] = {random16(), cr};
+    op.b[32*pair +: 32] = imag ? {br, bi} : {bi, br};
+    op.c[32*pair +: 32] = imag ? {cr, random16()} : {random16(), cr};
   endfunction
 
   // Real part of the pair zero or nearly so: cancelling products, zero
@@ -418,8 +424,14 @@ module survivors_tb;
       PHASE_TRAIL16: begin
         op.fp16 = 1'b1;
         random_controls(op, 1'b1);
-        trail16_pair(op, 0);
-        trail16_pair(op, 1);
+        trail16_pair(op, 0, 1'b0);
+        trail16_pair(op, 1, 1'b0);
+      end
+      PHASE_TRAIL16_IMAG: begin
+        op.fp16 = 1'b1;
+        random_controls(op, 1'b1);
+        trail16_pair(op, 0, 1'b1);
+        trail16_pair(op, 1, 1'b1);
       end
       PHASE_ZERO16: begin
         op.fp16 = 1'b1;
@@ -575,11 +587,10 @@ module survivors_tb;
   // Mutation probes
   // Each mutated signal is compared where it leaves the mutated logic, in
   // the cycles in which its stage holds a micro-op whose result uses it.
-  `define WINDOW_S7(LANE) {LANE.u_cfma.u_real.m1_s7, LANE.u_cfma.u_real.m2_s7, \
-    LANE.u_cfma.u_real.mc_s7, LANE.u_cfma.u_real.negative_s7, LANE.u_cfma.u_real.cut_s7, \
-    LANE.u_cfma.u_real.flip_s7, LANE.u_cfma.u_real.anchor_s7, LANE.u_cfma.u_real.alone_value_s7, \
-    LANE.u_cfma.u_real.alone_exp_s7, LANE.u_cfma.u_real.alone_sign_s7, \
-    LANE.u_cfma.u_real.alone_allowed_s7}
+  `define WINDOW_TREE_S7(TREE) {TREE.m1_s7, TREE.m2_s7, TREE.mc_s7, TREE.negative_s7, \
+    TREE.cut_s7, TREE.flip_s7, TREE.anchor_s7, TREE.alone_value_s7, TREE.alone_exp_s7, \
+    TREE.alone_sign_s7, TREE.alone_allowed_s7}
+  `define WINDOW_S7(LANE) `WINDOW_TREE_S7(LANE.u_cfma.u_real)
   `define ROUND_LOW(LANE) {LANE.u_cfma.u_real.result_low, LANE.u_cfma.u_real.flags_low}
   `define COUNT(COPY, WHEN, ORIGINAL, MUTANT) \
     if ((WHEN) && ((ORIGINAL) !== (MUTANT))) COPY[phase_now]++;
@@ -615,6 +626,11 @@ module survivors_tb;
     `COUNT(excited[TRAIL_PAIR0], stage7_fp16, u_original.u_cfma.u_real.p1_trail22[0],
            u_trail_pair0.u_cfma.u_real.p1_trail22[0])
     `COUNT(propagated[TRAIL_PAIR0], window, `WINDOW_S7(u_original), `WINDOW_S7(u_trail_pair0))
+
+    `COUNT(excited[TRAIL_IMAG0], stage7_fp16, u_original.u_cfma.u_imag.p1_trail22[0],
+           u_trail_imag0.u_cfma.u_imag.p1_trail22[0])
+    `COUNT(propagated[TRAIL_IMAG0], window, `WINDOW_TREE_S7(u_original.u_cfma.u_imag),
+           `WINDOW_TREE_S7(u_trail_imag0.u_cfma.u_imag))
 
     `COUNT(excited[MSB6_LOW], round_fp16, u_original.u_cfma.u_real.u_round_low.msb,
            u_msb6_low.u_cfma.u_real.u_round_low.msb)
