@@ -350,3 +350,230 @@ run that covers it.
      - low
      - Reworded.
      -
+
+Eight-lane derivative: the plan
+-------------------------------
+
+The plan of the eight-lane derivative (``vfpu_lane8``, ``vfpu_slot8``) was
+reviewed by a reviewer who had no part in it and was given the statement of
+work, the interface specification and the plan alone. The review came after
+the plan and before the derivative's layout runs. Every figure in it is
+arithmetic on the plan's own numbers, with no tool run on the project. The
+table keeps each finding, its severity as the review gave it, the fix or the
+reason for none, and the test or run that covers it. The measured figures
+come from the first full pass of both levels (runs/ record
+slot8-01-first-pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan took all of ``vfpu_lane8``'s function checks out of CI, lock
+       and design included, and ran no early check of ``vfpu_slot8``, no
+       equivalence check of the placed eight-lane lane and no floorplan
+       check on it. A landing that relaxed ``vfpu_lane8``'s limits file, or
+       that left a supply unconnected in the eight-lane top, would have
+       passed CI.
+     - high
+     - CI keeps lock, design and bench of ``vfpu_lane8`` and of the released
+       slots, and runs lock, design, bench, mutants and coverage on
+       ``vfpu_lane`` and ``vfpu_slot8``. It also runs ``make slot8-early``,
+       which places the eight-lane lane with its floorplan and scan-target
+       check (``flow/check_floorplan.py``), proves the placed lane netlist
+       equal to the RTL, and runs the early sign-off of the lane and then of
+       the top, on its synthesized netlist with the routed lane's views. The
+       derivative's source step stops if the patches change ``rtl/lane`` or
+       ``rtl/common``.
+     - ``make ci``, whose time the README gives (runs/ record
+       slot8-01-first-pass). The source step's guard was shown failing on a
+       copy with one line added to ``vfpu_lzc.sv``.
+   * - D2
+     - The plan said that no layout of the derivative had been run, yet
+       quoted a "first eight-lane trial placement" in which ``b_out`` to the
+       crossbar failed by 119 ps. The swing to the estimated +130 ps (249 ps)
+       was put down to port buffers without a figure, on wires the reviewer
+       put at about 490 um to the crossbar register and 225 um from it.
+     - medium
+     - That trial belongs to release 1.0's development, when ``LANES`` was
+       still 8 (runs/ record place-01-lane-and-top). The plan now says so.
+     - Sign-off slack check of ``vfpu_slot8``, which passed: setup +28.0 ps
+       at SS, worst on the ``rst_n`` to ``issue_stall`` feedthrough, and
+       hold +7.9 ps at FF, from ``load_data[389]`` to its port register.
+       Flat timing in ``make slot8-checks`` across the hierarchy, all eight
+       lanes: worst functional setup +27.6 ps at SS and hold +0.2 ps at FF,
+       the latter on a result register of lane 5 to ``result_data[328]``
+       (runs/ record slot8-01-first-pass).
+   * - D3
+     - The plan added 68 um to both functional ``scan_in`` paths. The
+       passages below lanes 1 and 3 lie 51.5 and 62.5 um higher than in the
+       release and the lane is 26.9 um wider, so the paths gain about 78 and
+       89 um, which at 0.8 ps/um leave +79 ps (lane 1) and +32 ps (lane 3)
+       against the plan's +50 to +90 ps. The rate comes from the west
+       column, and in the release lane 1 had 38.5 ps more slack than lane 3
+       although it lies about 85 um farther from the ports.
+     - medium
+     - The plan takes the 78 and 89 um and those slack estimates, and says
+       where the rate comes from and why it may not hold.
+     - As for D2.
+   * - D4
+     - A busy passage takes 316 signals on 63% of its 500 usable tracks only
+       with M2's 266 tracks, for runs of 174 to 186 um. Without M2 it has
+       300 tracks after the reserve. The three corners where the row legs
+       leave the column channel also hold the clock trunk, a branch buffer
+       and its via stack, and the track table deducted nothing for the clock
+       legs.
+     - medium
+     - None. M2 is a signal layer at the top. Global route of ``vfpu_slot8``
+       had no overflow on any layer, and detailed routing left 0 violations
+       after the top's M6 change of D6.
+     - The routed ``vfpu_slot8`` and its congestion map
+       (doc/images/slot8_congestion.png), which shows the row passages west
+       of the column channel and the middle of the strip hottest.
+   * - D5
+     - The clock estimate of 285 ps left 15 ps against the 300 ps share, and
+       its parts add to 259.6 + 15 + 12 = 286.6 ps. Its "bound" of 302.5 ps
+       scaled the delay linearly with length, although a segment's Elmore
+       delay grows with the square of its length, and the driver at the
+       trunk's end loads 294 um of row legs against 169 um.
+     - medium
+     - The plan gives 286.6 ps and calls the linear figure a cross-check.
+       The 300 ps and 180 ps shares are limits of the project's clock check
+       (``checks/checks.mk``), not of the sign-off configuration.
+     - ``make slot8-checks`` at SS: 279.3 to 291.0 ps from the ``clk`` pin to
+       the lane pins (share 300 ps), 177.7 to 177.9 ps inside a lane
+       (180 ps), insertion 424.6 to 471.7 ps (595 ps) and skew 47.2 ps
+       (100 ps).
+   * - D6
+     - The 1.0 um spacing of wide metal was given with no rule name and 0.1 um
+       of margin, the lanes' M6 pins at 0.416 um with 0.096 um spacing were a
+       width that the release's DRC never saw, and the via counts on the new
+       widths could not be checked.
+     - medium
+     - None before layout. The first routed ``vfpu_slot8`` had one M6
+       spacing fault, where a top M6 strap widened to 0.416 um stood
+       0.063 um from the southwest lane's edge. The top's own M6 straps went
+       back to 0.288 um (``slot8/pdn_top.tcl``), the lanes' M6 pins stayed
+       0.416 um, and the route then left 0 violations.
+     - Sign-off drc and grid checks of both levels. ``vfpu_lane8`` passed
+       drc, grid and lvs, and ``vfpu_slot8`` drc and grid.
+   * - D7
+     - The drop model left out the strip's cells (4 mW), did not say whether
+       the lane's 33.38 mW included the 3 mW a macro that sign-off adds, and
+       only expected the lane's own 0.56%.
+     - medium
+     - The plan says that the lane's figure includes the macros. On the
+       workload ``vfpu_lane8`` draws 33.30 mW, of which its three macros
+       take 22.33 mW with sign-off's added 3 mW each. The strip's cells are
+       in the sign-off analysis.
+     - Sign-off ir checks. ``vfpu_lane8`` drops 0.65% (4.56 mV) against its
+       1.0%. ``vfpu_slot8`` drops 1.09% (7.61 mV, VSS at lane 5)
+       against the plan's 1.07% and the 1.5% share.
+   * - D8
+     - The lane is release 1.0's netlist, but the derivative's sources are
+       ``rtl/`` with two patches applied, and nothing showed that neither
+       patch touches the lane or adds logic that depends on ``LANES``. With
+       the lane's function checks out of CI, such a change would show only
+       in ``make slot8-signoff``.
+     - medium
+     - The source step's guard of D1.
+     - The guard, shown failing as in D1. Sign-off equiv and levels checks
+       of ``vfpu_slot8``, which read the lane as release 1.0's netlist.
+   * - D9
+     - The area east of ``u_ram_c`` grows from about 77 to 104.4 um wide and
+       the south band shrinks from about 39 to 29.2 um, but only the
+       boundary paths were estimated, not the paths from the macros' read
+       ports to the far multiplier columns or the accumulator loop.
+     - medium
+     - None needed.
+     - Whole sign-off of ``vfpu_lane8``: setup +37.2 ps at SS (release lane
+       +35.7 ps) and hold +13.0 ps at FF (release +13.6 ps). SLVT is 10.9%
+       of its cells against the 25% limit (release 5.3%).
+   * - D10
+     - The interface specification said that ``LANES`` is 6, so a bench
+       written from it for ``vfpu_slot8`` had none of the derivative's widths
+       (``load_mask`` 8, ``load_data`` and ``result_data`` 512,
+       ``result_flags`` 64, ``scan_in`` and ``scan_out`` 34, ``LANE_MASK``
+       [7:0] with reset 0xFF).
+     - medium
+     - The interface specification gives a table of the configurations with
+       ``LANES``, ``ID`` and these widths. The reviewer's ``net`` 3 case at
+       eight lanes was consistent.
+     - The widths match the port lists of the synthesized six-lane and
+       eight-lane tops.
+   * - D11
+     - It was unclear whether ``make signoff`` covers ``vfpu_lane8`` and
+       ``vfpu_slot8``.
+     - medium
+     - ``make signoff`` runs the derivative's levels and its checks
+       (``make slot8-signoff``) after releases 1.0 and 1.1. The plan says
+       so.
+     - ``make signoff``.
+   * - D12
+     - The depth-1 ``rst_n`` copy reaches eight lanes, about 280 um from the
+       middle of the strip for lanes 1 and 7, and the ``rst_n`` to
+       ``issue_stall`` feedthrough keeps 85 ps only while both pins stand
+       together.
+     - low
+     - None needed. The floorplan script puts ``rst_n`` and
+       ``issue_stall`` in the same pin group in the middle channel.
+     - Flat timing of ``make slot8-checks``: the feedthrough has +27.6 ps
+       at SS. The sign-off slack check of ``vfpu_slot8`` finds it the worst
+       setup path, +28.0 ps at SS.
+   * - D13
+     - Chain 32 holds about 2,621 flops, 2.95 times a lane chain, and the
+       plan gave no chain-length target.
+     - low
+     - The specification sets no chain length. The plan says so.
+     - ``make slot8-checks``: scan shift passes on all 34 chains, chain 32
+       with 2,621 flops.
+   * - D14
+     - With a 4.0 um offset, a 4.3 um pair and a 5.4 um pitch only 73 M9
+       pairs fit in 399.36 um, against the plan's 74.
+     - low
+     - The routed DEF holds 73 VDD and 74 VSS straps on M9 (and 56 of each
+       on M8). VSS comes first in a pair, so the 74th is a lone VSS strap
+       centred at 398.2 um. The plan now gives that count.
+     - Sign-off drc and grid checks of ``vfpu_slot8``.
+   * - D15
+     - Figures that did not match their own data: the gaps between pin
+       groups, the clock wire to the inner rows' lane pins, the drop
+       scale, the release passage's signal count and the clock estimate.
+     - low
+     - Corrected in the plan: 0.53 um (11 tracks) between groups, 571 um
+       at the outer rows and about 497 um at the inner rows, the scale
+       10.30 / 11.06 = 0.931 with the drop table read again at it (7.51 mV
+       for the chosen grid), 316 signals in a release passage, and
+       286.6 ps.
+     -
+   * - D16
+     - The east lanes end 0.096 um from the die edge (225.6 + 173.664 =
+       399.264 um against 399.36 um), and the plan said nothing of a ring,
+       boundary cells or DRC there.
+     - low
+     - None. The floorplan rule puts the east lanes' edge on the die edge.
+     - Sign-off drc check of ``vfpu_slot8``, passed with 0 violations.
+   * - D17
+     - ``make slot8-sim`` ran only ``core_reset`` and ``axi_reset``, while
+       the interface ties most reset and ``STATUS`` cases to ``protocol``.
+     - low
+     - The plan now lists every run.
+     - ``make slot8-sim``: every bench run at eight lanes and
+       ``test=status``, all 13 passed, ``protocol`` reading ``LANE_MASK`` as
+       0xFF after a register reset. The sign-off bench of ``vfpu_slot8``
+       runs the 12 configured runs.
+
+The review worked these cases without a fault: the lane and slot outlines
+with their channels, margins and lane origins on the 0.192 um grid, the
+macro places and channels, the lane's pin count and track spans, the track
+totals of the passages and the column channel, the slot's port counts, the
+H-tree's geometry, the drop arithmetic including its insensitivity to where
+the lanes' middles fall on the straps, the boundary slack arithmetic, the
+register map at eight lanes (``ID``, ``LANE_MASK``, ``FLAGS``, ``STATUS``),
+``rst_n`` alone and ``axi_rst_n`` alone during an ``FMA`` stream and during
+an ``XFORM``, the scan chain and pin counts, and the CI time arithmetic.

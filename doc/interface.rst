@@ -6,8 +6,44 @@ load port, the result port and an AXI4-Lite slave. All of them are synchronous.
 The issue, load and result ports are on ``clk`` (1.25 ns) and the AXI4-Lite
 slave is on ``axi_clk`` (2.5 ns). Both clocks come from one PLL and their rising
 edges are aligned, so every ``axi_clk`` rising edge is also a ``clk`` rising
-edge. ``LANES`` (6 in this implementation) sets the width of the lane-sized
-ports.
+edge. ``LANES`` sets the width of the lane-sized ports. It is 6 in releases
+1.0 and 1.1 and 8 in the eight-lane derivative.
+
+.. list-table:: Configurations
+   :header-rows: 1
+
+   * - Configuration
+     - ``LANES``
+     - ``ID``
+     - ``LANE_MASK``, reset
+     - ``load_mask``
+     - ``load_data``, ``result_data``
+     - ``result_flags``
+     - ``scan_in``, ``scan_out``
+   * - Release 1.0
+     - 6
+     - 0x5646_0106
+     - [5:0], 0x3F
+     - 6
+     - 384
+     - 48
+     - 26
+   * - Release 1.1
+     - 6
+     - 0x5646_0206
+     - [5:0], 0x3F
+     - 6
+     - 384
+     - 48
+     - 26
+   * - Eight-lane derivative
+     - 8
+     - 0x5646_0208
+     - [7:0], 0xFF
+     - 8
+     - 512
+     - 64
+     - 34
 
 In this document an *edge* is a rising edge of ``clk``. A signal is *sampled at
 an edge* when a register captures it there, and a transfer is *accepted at an

@@ -117,10 +117,10 @@ follow from the same rule and the edge is shorter, not farther away.
 
 The shorter edge gives 316 ports 1,240 M4 tracks, 3.9 tracks a port against
 4.7 in the release. Pins stand 0.192 um (four tracks) apart in 250 places,
-0.144 um (three tracks) in 60, and eight tracks separate the groups. No two
-pins are closer than three tracks, so the top's router keeps two free tracks
-beside every pin. The lane origins in the slot are multiples of 0.192 um, so
-every pin lies on an M4 track of the top.
+0.144 um (three tracks) in 60, and 0.53 um (11 tracks) separate the groups.
+No two pins are closer than three tracks, so the top's router keeps two free
+tracks beside every pin. The lane origins in the slot are multiples of
+0.192 um, so every pin lies on an M4 track of the top.
 
 The lane's own grid keeps the release's rails, M5 straps and macro straps.
 The M6 straps, which are the lane's supply pins, are widened to 0.416 um
@@ -208,9 +208,9 @@ and the clock trunk, 520 after the reserve.
      - about 500
 
 The busiest passages carry one lane's worth, 316 signals on 63% of their
-usable tracks, as in the release (315 against 500). Beside an east lane the
-column channel carries only that lane's signals, at most 169 across any
-level, against 520.
+usable tracks, as in the release, where the same lane sent its 316 signals
+through one passage of 500 tracks. Beside an east lane the column channel
+carries only that lane's signals, at most 169 across any level, against 520.
 
 Slot ports
 ~~~~~~~~~~
@@ -261,9 +261,9 @@ middle of its south edge, gives these lengths:
    * - Item
      - Release (six lanes)
      - Eight lanes
-   * - Wire from the ``clk`` pin to each lane pin
+   * - Wire from the ``clk`` pin to the farthest lane pin
      - 490.0 um
-     - 571.0 um
+     - 571.0 um (outer rows), about 497 um (inner rows)
    * - Trunk
      - 320 um, 3 buffers
      - 361.7 um, 4 buffers at 120 um spacing, 3 at 125 um
@@ -288,9 +288,12 @@ skew. We split the release's path into six buffer stages and about 50 ps of
 wire, which is the Elmore delay of its legs with the platform's M7 resistance
 at twice the width (6.3 ohm/um) and about 0.16 fF/um. The eight-lane legs
 raise the wire's share by about 30% (15 ps), and the slower slews at the
-buffer inputs cost about 2 ps a stage (12 ps). If the whole delay grew with
-the wire instead, the latest pin would see 259.6 x 571 / 490 = 302.5 ps, which
-bounds the estimate from above.
+buffer inputs cost about 2 ps a stage (12 ps), so the latest pin should see
+259.6 + 15 + 12 = 286.6 ps. If the whole delay grew with the wire instead, it
+would see 259.6 x 571 / 490 = 302.5 ps. That linear scaling is a cross-check,
+not a bound. The Elmore delay of a segment grows with the square of its
+length, and the driver at the trunk's end now loads 294 um of row legs
+against 169 um.
 
 .. list-table:: Clock estimate at SS
    :header-rows: 1
@@ -298,10 +301,10 @@ bounds the estimate from above.
    * - Item
      - Budget
      - Estimate
-     - Bound
+     - Linear scaling
    * - ``clk`` pin to the latest lane pin
      - 300 ps
-     - 285 ps
+     - 286.6 ps
      - 302.5 ps
    * - Inside a lane
      - 180 ps
@@ -309,7 +312,7 @@ bounds the estimate from above.
      - 178 ps
    * - Insertion, northeast pin to any flop
      - 595 ps
-     - 462 ps
+     - 464 ps
      - 481 ps
    * - Skew over all flops
      - 100 ps
@@ -321,10 +324,11 @@ farthest flop lies 148.4 um (Manhattan) from the clock pin against 146.0 um,
 so we allow 2 to 3 ps more than the measured 175.3 ps. The strip's trees are
 delayed to the lanes' flops as in the release, and the row and lane buffers
 are sized to bring the inner rows, whose legs are 73.5 um shorter, level with
-the outer ones, so the skew stays near the release's. The bound on the top's
-share passes 300 ps by 2.5 ps. Should the clock check read more than 300 ps,
-the trunk's nets get a wider rule than twice the width, since the insertion
-limit leaves more than 100 ps.
+the outer ones, so the skew stays near the release's. The linear scaling
+passes the top's share by 2.5 ps. The 300 ps and 180 ps shares are limits of
+the project's clock check, not of the sign-off configuration. Should the
+clock check read more than 300 ps, the trunk's nets get a wider rule than
+twice the width, since the insertion limit leaves more than 100 ps.
 
 Static drop at the top
 ----------------------
@@ -332,10 +336,12 @@ Static drop at the top
 The top's share of the static drop is 1.5% (10.5 mV at 0.7 V), and release
 1.0 read 1.47% (10.30 mV) with six lanes, at a lane's supply pins. The
 eight-lane lane draws the same current (the same netlist on the same
-workload, 33.38 mW or 47.7 mA) through 11 M6 pins of each net instead of 13,
-so each pin carries 18% more, and the lanes' centres fall differently on the
-straps. We sized the grid with ``flow/ir_estimate.py`` before any layout, and
-aimed at no more than about 1.1%, a quarter of the share kept as margin.
+workload, 33.38 mW or 47.7 mA, of which the three macros draw 22.32 mW with
+the 3 mW a macro that sign-off adds) through 11 M6 pins of each net instead
+of 13, so each pin carries 18% more, and the lanes' centres fall differently
+on the straps. We sized the grid with ``flow/ir_estimate.py`` before any
+layout, and aimed at no more than about 1.1%, a quarter of the share kept as
+margin.
 
 The script builds the resistor mesh that the sign-off drop analysis solves.
 Each lane draws its current at the middle of its M6 pins, one node on every
@@ -351,10 +357,10 @@ cuts that the grid's cut pitches give: 28 from M6 to M7 (35 on a 0.416 um pin),
 strip, are left out.
 
 On release 1.0's geometry the mesh reads 11.06 mV where sign-off read
-10.30 mV (VSS at lane 2), so every estimate below is scaled by 0.932. Scaled,
-nine of the twelve lane and net figures of the release fall within 0.42 mV of
-sign-off's, and the three lowest (VSS at the east lanes) are read 0.8 to
-1.4 mV high.
+10.30 mV (VSS at lane 2), so every estimate below is scaled by
+10.30 / 11.06 = 0.931. Scaled, nine of the twelve lane and net figures of the
+release fall within about 0.4 mV of sign-off's, and the three lowest (VSS at
+the east lanes) are read 0.8 to 1.4 mV high.
 
 .. list-table:: Static drop estimates, worst lane and net
    :header-rows: 1
@@ -369,16 +375,16 @@ sign-off's, and the three lowest (VSS at the east lanes) are read 0.8 to
      - 10.30 mV, 1.47% (sign-off: 10.30 mV)
    * - Released grid at eight lanes
      - the same, with 11 pins
-     - 12.46 mV, 1.78% (VSS, lane 5)
+     - 12.45 mV, 1.78% (VSS, lane 5)
    * - M8 and M9 at 5.4 um alone
      - 11 pins of 0.288 um
-     - 9.96 mV, 1.42%
+     - 9.95 mV, 1.42%
    * - Pins of 0.416 um alone
      - M8 and M9 at 10.8 um
-     - 9.76 mV, 1.39%
+     - 9.75 mV, 1.39%
    * - Chosen
      - 11 pins of 0.416 um, M7 as released, M8 and M9 1.6 um at 5.4 um
-     - 7.52 mV, 1.07% (VSS, lane 5)
+     - 7.51 mV, 1.07% (VSS, lane 5)
 
 Most of the drop lies in the few microns of M6 pin between a lane's middle
 and the nearest M7 straps, and in the M7 run to the nearest M8 strap. Wider
@@ -426,7 +432,8 @@ tried (every 0.6 um over the pitch) and every M8 and M9 offset tried (every
      - 1.1 um
      - 5.4 um
      - 4.0 um
-     - mesh and the slot's supply pins, 74 pairs
+     - mesh and the slot's supply pins, 73 pairs and a 74th VSS strap at
+       the east edge
 
 The spacing of M8 and M9 is 1.1 um because metal over 1.0 um wide needs 1.0 um
 to its neighbour over a long run in the kit's rules, and 1.6 + 1.1 + 1.6 + 1.1
@@ -447,7 +454,7 @@ strap settings, which ``--strap`` overrides. For example, the chosen grid:
 .. code-block:: text
 
     python3 flow/ir_estimate.py --plan build/slot8/top/floorplan/floorplan.json \
-        --lane-mw 33.38 --scale 0.932 --strap M6=0.416,0.096,5.4,0.513 \
+        --lane-mw 33.38 --scale 0.931 --strap M6=0.416,0.096,5.4,0.513 \
         --strap M8=1.6,1.1,5.4,4.0 --strap M9=1.6,1.1,5.4,4.0
 
 Timing across the lane boundary
@@ -499,17 +506,24 @@ added wire at 0.8 ps/um, the rate seen between two of the release's own paths
      - +340.5 ps
      - up to 79 um
      - +280 ps
-   * - Top: functional ``scan_in`` to the farthest lane
+   * - Top: functional ``scan_in`` to the east lanes
      - +142.2 ps (lane 1), +103.7 ps (lane 3)
-     - 68 um
-     - +50 to +90 ps
+     - 78 um (lane 1), 89 um (lane 3)
+     - +79 ps (lane 1), +32 ps (lane 3)
 
 The tightest lane paths do not move, because the macros keep their distance
-from the west edge. The network's ``b_out`` path, which failed by 119 ps in the
-first eight-lane trial placement before ports had buffers (runs/ record
-place-01-lane-and-top), keeps about 130 ps. The functional paths from the
-south-edge scan ports to the northeast lane are the ones to watch, and
-placement repair buffers them as in the release.
+from the west edge. The network's ``b_out`` path keeps about 130 ps. It failed
+by 119 ps in a trial placement during release 1.0's development, while
+``LANES`` was still 8 and before the ports had buffers (runs/ record
+place-01-lane-and-top).
+
+The functional ``scan_in`` paths from the south-edge scan ports are the ones
+to watch. The passage below lane 1 lies 51.5 um higher than in the release
+and the one below lane 3 62.5 um higher, and the lane is 26.9 um wider, so
+these paths gain about 78 and 89 um. Note that the 0.8 ps/um rate comes from
+the west column, and in the release lane 1 had 38.5 ps more slack than lane 3
+although it lies about 85 um farther from the ports, so slack does not follow
+distance on these paths. Placement repair buffers them as in the release.
 
 Scan chains
 -----------
@@ -533,6 +547,8 @@ Scan chains
 That is 34 chains on 69 south-edge pins with ``scan_en``. The top's ``clk``
 chain grows from 1,977 flops with the extra lanes' port, crossbar and result
 registers, and it is the longest: 26.2 us a load at the 10 ns shift period.
+The specification sets no limit on a chain's length, and the interface fixes
+the number of chains at 4 x ``LANES`` + 2, so chain 32 stays whole.
 The shift check judges 96 bits after each chain's length, as before.
 
 Continuous integration
@@ -549,14 +565,26 @@ Added as they stand, they raise the work of CI's function checks by about two
 thirds, so we expect CI near 25 to 30 minutes under the same load, above its
 20 minute aim.
 
-``vfpu_lane8`` has release 1.0's lane RTL, bench and netlist, so its function
-checks repeat ``vfpu_lane``'s exactly. They move out of CI and run in
-``make slot8-signoff``, whole. The mutants and coverage of the two released
-six-lane configurations (``vfpu_slot`` and ``vfpu_slot_eco``), whose RTL is
-frozen by their releases, move to ``make signoff``, where they run whole
-anyway, while CI keeps their lock, design and bench checks. CI then runs the
-mutants of ``vfpu_lane`` and ``vfpu_slot8`` only, and should come out below
-today's figure. The first CI run after the change records the time.
+We therefore keep the cheap checks of every level in CI and move the mutants
+and coverage of the frozen ones out. CI runs lock, design, bench, mutants and
+coverage on ``vfpu_lane`` and ``vfpu_slot8``, and lock, design and bench on
+``vfpu_lane8`` and on the two released six-lane configurations (``vfpu_slot``
+and ``vfpu_slot_eco``), whose RTL is frozen by their releases. The mutants and
+coverage of those three run in ``make signoff``, where they run whole anyway,
+``vfpu_lane8``'s through ``make slot8-signoff``, which ``make signoff`` runs
+after releases 1.0 and 1.1.
+
+CI also runs ``make slot8-early``. It places the eight-lane lane and runs the
+floorplan and scan-target check (``flow/check_floorplan.py``) on it, proves the
+placed lane netlist equal to the RTL, and runs the lane's early sign-off. It
+then runs the top's early sign-off on its synthesized netlist with the routed
+lane's views.
+
+``vfpu_lane8`` has release 1.0's lane RTL, bench and netlist, so the
+derivative's patches must leave the lane alone. The step that builds the
+derivative's sources stops if they change anything under ``rtl/lane`` or
+``rtl/common``. The README gives CI's time from the first run after the
+change.
 
 Registers and resets
 --------------------
@@ -571,10 +599,13 @@ Nothing changes in the reset scheme. Every stage takes ``rst_n`` delayed by its
 own depth in the pipeline, and the lanes take the depth-1 copy, so a reset acts
 by depth, not by lane count. Two more lanes add loads to the depth-1 net and
 nothing else. A reset of 10 edges is still the shortest that clears everything
-in flight, and each reset still closes the other domain's port. The bench's
-``core_reset`` and ``axi_reset`` runs, each reset alone in mid-traffic with a
-transfer in the first cycle after it ends, run at eight lanes in
-``make slot8-sim``.
+in flight, and each reset still closes the other domain's port.
+``make slot8-sim`` runs every testbench run at eight lanes, and
+``test=status`` besides. They include ``protocol``, with its register and
+core resets while work is in flight and the first read after each, and
+``core_reset`` and ``axi_reset``, each reset alone in mid-traffic with a
+transfer in the first cycle after it ends. The sign-off bench check of
+``vfpu_slot8`` runs its 12 configured runs.
 
 RTL freeze and outlines
 -----------------------
@@ -598,3 +629,12 @@ goals on ``die_area_um2`` then.
    * - ``vfpu_slot8``
      - 399.360 x 306.432 um, 122,376.7 um2
      - to be filled from the run
+
+First pass
+----------
+
+The first full pass of both levels and its measured figures are recorded in
+runs/ record slot8-01-first-pass. The lane pins see 279.3 to 291.0 ps of
+clock at SS against the 286.6 ps estimate. ``vfpu_lane8``'s own drop is 0.65%
+against the expected 0.56%, and the slot's is 1.09% against the estimated
+1.07%.
