@@ -625,10 +625,12 @@ goals on ``die_area_um2`` then.
      - At freeze, from the first full pass
    * - ``vfpu_lane8``
      - 173.664 x 61.560 um, 10,690.8 um2
-     - to be filled from the run
+     - the same, frozen at commit 8c3a6a9 (sign-off's ``die_area_um2``
+       10,691)
    * - ``vfpu_slot8``
      - 399.360 x 306.432 um, 122,376.7 um2
-     - to be filled from the run
+     - the same, frozen at commit 8c3a6a9 (sign-off's ``die_area_um2``
+       122,377)
 
 First pass
 ----------
