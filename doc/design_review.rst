@@ -557,7 +557,8 @@ slot8-01-first-pass).
        boundary cells or DRC there.
      - low
      - None. The floorplan rule puts the east lanes' edge on the die edge.
-     - Sign-off drc check of ``vfpu_slot8``, passed with 0 violations.
+     - Sign-off drc check of ``vfpu_slot8``, passed. The command ran the
+       deck on 248 of the die's 1,240 windows, as it samples a top.
    * - D17
      - ``make slot8-sim`` ran only ``core_reset`` and ``axi_reset``, while
        the interface ties most reset and ``STATUS`` cases to ``protocol``.

@@ -251,3 +251,21 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - ECO 34 cells added, 6 removed, 4 resized, 76 nets rerouted
+   * - `synth-02-eight-lanes <synth-02-eight-lanes.rst>`_
+     - 2ca96b7
+     - synthesis of the top at eight lanes
+     - -5 estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 8,487 cells (6,111 at six lanes)
+   * - `slot8-01-first-pass <slot8-01-first-pass.rst>`_
+     - 0c860e5 to 8c3a6a9
+     - SIGNOFF PASS ``vfpu_lane8`` (second run) and ``vfpu_slot8`` (first)
+     - +37.2 lane, +28.0 top
+     - 0
+     - +13.0 lane, +7.9 top, +0.2 flat at FF
+     - 0
+     - 0, after one M6 fix
+     - lane 10,690.8 um2, slot 122,376.7 um2
