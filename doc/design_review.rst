@@ -408,7 +408,10 @@ slot8-01-first-pass).
        Flat timing in ``make slot8-checks`` across the hierarchy, all eight
        lanes: worst functional setup +27.6 ps at SS and hold +0.2 ps at FF,
        the latter on a result register of lane 5 to ``result_data[328]``
-       (runs/ record slot8-01-first-pass).
+       (runs/ record slot8-01-first-pass). The clean rebuild of runs/ record
+       slot8-02-clean-rebuild passed again: +27.2 ps and +10.8 ps at the
+       top, +26.7 ps and +2.3 ps flat, the latter from the strip's
+       ``result_valid`` register to its port.
    * - D3
      - The plan added 68 um to both functional ``scan_in`` paths. The
        passages below lanes 1 and 3 lie 51.5 and 62.5 um higher than in the
@@ -448,7 +451,8 @@ slot8-01-first-pass).
      - ``make slot8-checks`` at SS: 279.3 to 291.0 ps from the ``clk`` pin to
        the lane pins (share 300 ps), 177.7 to 177.9 ps inside a lane
        (180 ps), insertion 424.6 to 471.7 ps (595 ps) and skew 47.2 ps
-       (100 ps).
+       (100 ps); in runs/ record slot8-02-clean-rebuild 276.8 to 287.0 ps,
+       177.7 to 177.9 ps, 422.1 to 477.6 ps and 55.5 ps.
    * - D6
      - The 1.0 um spacing of wide metal was given with no rule name and 0.1 um
        of margin, the lanes' M6 pins at 0.416 um with 0.096 um spacing were a

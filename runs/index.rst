@@ -269,3 +269,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0, after one M6 fix
      - lane 10,690.8 um2, slot 122,376.7 um2
+   * - `slot8-02-clean-rebuild <slot8-02-clean-rebuild.rst>`_
+     - 0b5affe, from a clean checkout
+     - make signoff: SIGNOFF PASS lane, slot, ECO'd slot, ``vfpu_lane8``, ``vfpu_slot8``
+     - +37.2 lane8, +27.2 slot8; releases as before
+     - 0
+     - +13.0 lane8, +10.8 slot8, +2.3 flat at FF
+     - 0
+     - 0
+     - lane 10,690.8 um2, slot 122,376.7 um2
