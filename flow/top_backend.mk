@@ -22,6 +22,13 @@ TOP_ROUTE_HOLD_MARGIN ?= 10
 TOP_ROUTED_SETUP_MARGIN ?= 5
 TOP_ROUTED_HOLD_MARGIN ?= 5
 
+# The stage that finishing reads: 5_route, or an ECO's 5_1_eco on the routed
+# slot, whose script is TOP_ECO_TCL. Finishing is told the stage only when it
+# is not 5_route.
+TOP_ROUTED_STAGE ?= 5_route
+TOP_ECO_TCL ?=
+TOP_FINISH_ENV = $(TOP_ENV) $(if $(filter-out 5_route,$(TOP_ROUTED_STAGE)),ROUTED_STAGE=$(TOP_ROUTED_STAGE))
+
 TOP_CTS_ENV = $(TOP_ENV) HTREE_TCL=$(HTREE_TCL) CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) \
 	CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) SETUP_MARGIN=$(TOP_CTS_SETUP_MARGIN) HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN)
 TOP_ROUTE_ENV = $(TOP_ENV) SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
@@ -62,11 +69,16 @@ $(TOP_DIR)/reports/5_route.congestion.png: $(TOP_DIR)/5_route.odb FORCE
 		$(call run_logged,$(TOP_DIR)/logs/congestion.log,$(PYTHON_EXE) flow/congestion.py \
 		--guide $(TOP_DIR)/reports/5_global_repair.guide --plan $(TOP_DIR)/floorplan/floorplan.json --png $@))
 
+$(TOP_DIR)/5_1_eco.odb: $(TOP_DIR)/5_route.odb FORCE
+	$(if $(TOP_ECO_TCL),,$(error TOP_ROUTED_STAGE = 5_1_eco needs TOP_ECO_TCL))
+	$(call layout_stage,$(TOP_DIR),$(TOP_ROUTE_ENV),5_1_eco,$(TOP_ECO_TCL), \
+		$(TOP_DIR)/5_route.odb $(ABSTRACT_VIEWS) $(TOP_SDC_FILES) $(TOP_BACKEND_SCRIPTS))
+
 # Finishing writes 6_final.odb and .def, and final.def, .v and .spef beside
 # them.
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb FORCE
-	$(call layout_stage,$(TOP_DIR),$(TOP_ENV),6_final,flow/top_finish.tcl, \
-		$(TOP_DIR)/5_route.odb $(ABSTRACT_VIEWS) $(TOP_SDC_FILES) $(TOP_BACKEND_SCRIPTS))
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_ROUTED_STAGE).odb FORCE
+	$(call layout_stage,$(TOP_DIR),$(TOP_FINISH_ENV),6_final,flow/top_finish.tcl, \
+		$(TOP_DIR)/$(TOP_ROUTED_STAGE).odb $(ABSTRACT_VIEWS) $(TOP_SDC_FILES) $(TOP_BACKEND_SCRIPTS))
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/6_final.odb
 

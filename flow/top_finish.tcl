@@ -4,7 +4,9 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/top_clock.tcl
 load_corners
-read_db $out/5_route.odb
+# The routed stage: 5_route, or the ECO stage that ROUTED_STAGE names
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
+read_db $out/$routed_stage.odb
 load_restricted_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -48,19 +48,19 @@ vfpu_slot8,bench_fp16_fma_per_cycle,16
 vfpu_slot8,bench_fp16_fma_per_lane_cycle,2
 vfpu_slot8,bench_fp32_fma_per_cycle,8
 vfpu_slot8,bench_fp32_fma_per_lane_cycle,1
-vfpu_slot8,cell_area_um2,2895.53
+vfpu_slot8,cell_area_um2,2992.5
 vfpu_slot8,core_area_um2,122267
 vfpu_slot8,die_area_um2,122377
 vfpu_slot8,excepted_endpoints,3
 vfpu_slot8,exceptions,5
-vfpu_slot8,hold_slack_ns,0.007857
-vfpu_slot8,max_delays_ns,1.71144
+vfpu_slot8,hold_slack_ns,0.010832
+vfpu_slot8,max_delays_ns,1.72271
 vfpu_slot8,period_ns,1.25
-vfpu_slot8,power_mw,273.047
-vfpu_slot8,setup_slack_ns,0.027983
+vfpu_slot8,power_mw,273.333
+vfpu_slot8,setup_slack_ns,0.027259
 vfpu_slot8,synth_cells,8487
 vfpu_slot8,timed_endpoints,14860
-vfpu_slot8,wire_length_um,529332
+vfpu_slot8,wire_length_um,529284
 vfpu_slot_eco,bench_fp16_fma_per_lane_cycle,2
 vfpu_slot_eco,bench_fp32_fma_per_lane_cycle,1
 vfpu_slot_eco,cell_area_um2,1808.28

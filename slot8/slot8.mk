@@ -65,10 +65,12 @@ S8_MAKE = $(MAKE) --no-print-directory BUILD=$(S8_DIR) CELLS_DIR=$(CELLS_DIR) LA
 
 # Settings of the derivative's layout
 # Its own grids at both levels, a longer H-tree segment, which keeps six
-# buffers from the clock pin to every lane pin on the longer trunk, and an
-# ECO stage on the routed lane for the scan_en tree's slews.
+# buffers from the clock pin to every lane pin on the longer trunk, an ECO
+# stage on the routed lane for the scan_en tree's slews, and one on the
+# routed slot for hold at the result port.
 S8_SETTINGS ?= LANE_PDN_TCL=slot8/pdn_lane.tcl TOP_PDN_TCL=slot8/pdn_top.tcl HTREE_SEGMENT=125 \
-	LANE_ROUTED_STAGE=5_1_eco LANE_ECO_TCL=slot8/lane_eco.tcl
+	LANE_ROUTED_STAGE=5_1_eco LANE_ECO_TCL=slot8/lane_eco.tcl \
+	TOP_ROUTED_STAGE=5_1_eco TOP_ECO_TCL=slot8/top_eco.tcl
 
 slot8-synth: $(S8_SOURCES)
 	$(MAKE) --no-print-directory synth-lane
