@@ -411,7 +411,10 @@ slot8-01-first-pass).
        (runs/ record slot8-01-first-pass). The clean rebuild of runs/ record
        slot8-02-clean-rebuild passed again: +27.2 ps and +10.8 ps at the
        top, +26.7 ps and +2.3 ps flat, the latter from the strip's
-       ``result_valid`` register to its port.
+       ``result_valid`` register to its port. After the slot's ECO stage
+       for the result port (runs/ record slot8-03-result-hold-eco) the
+       flat hold is +13.7 ps, inside a lane, and the top's +27.3 ps and
+       +10.8 ps.
    * - D3
      - The plan added 68 um to both functional ``scan_in`` paths. The
        passages below lanes 1 and 3 lie 51.5 and 62.5 um higher than in the

@@ -640,3 +640,18 @@ runs/ record slot8-01-first-pass. The lane pins see 279.3 to 291.0 ps of
 clock at SS against the 286.6 ps estimate. ``vfpu_lane8``'s own drop is 0.65%
 against the expected 0.56%, and the slot's is 1.09% against the estimated
 1.07%.
+
+Towards closure
+---------------
+
+The plan's port budgets (section Timing across the lane boundary) hold at
+the top, but flat timing across the hierarchy found hold at FF on the
+result port only 2.3 ps above 0 after the clean rebuild (runs/ record
+slot8-02-clean-rebuild). Its output delays count from the clock's mean
+arrival over all flops, which the lanes' flops set behind their own trees,
+while the strip's result registers are clocked about 50 ps earlier at FF
+under the early derate. The slot therefore gains an ECO stage on its routed
+database, ``slot8/top_eco.tcl``: two buffers ahead of each result port
+buffer, the same on every port, which cost about 52 ps of the result
+ports' 381 ps of setup at SS and raise the flat hold to +13.7 ps, now
+inside a lane (runs/ record slot8-03-result-hold-eco).

@@ -278,3 +278,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - lane 10,690.8 um2, slot 122,376.7 um2
+   * - `slot8-03-result-hold-eco <slot8-03-result-hold-eco.rst>`_
+     - 9ec27bc
+     - ECO stage on the routed slot; SIGNOFF PASS ``vfpu_slot8``
+     - +27.3 slot8, +26.8 flat
+     - 0
+     - +10.8 slot8, +13.7 flat at FF (+2.3 before)
+     - 0
+     - 0
+     - 1,154 buffers added, cell area +101 um2
