@@ -280,7 +280,8 @@ functional mode. "Ideal" means before the clock tree.
      - lane 10,690.8 um2, slot 122,376.7 um2
    * - `slot8-03-result-hold-eco <slot8-03-result-hold-eco.rst>`_
      - 9ec27bc
-     - ECO stage on the routed slot; SIGNOFF PASS ``vfpu_slot8``
+     - ECO stage on the routed slot; SIGNOFF PASS ``vfpu_slot8``, and all
+       five levels in make signoff from a clean checkout
      - +27.3 slot8, +26.8 flat
      - 0
      - +10.8 slot8, +13.7 flat at FF (+2.3 before)

@@ -106,3 +106,39 @@ The releases read the changed finishing script too. Rebuilt with it, release
 1.0's slot, release 1.1's ECO'd slot and both GDS files came out equal byte
 for byte to those of runs/ record slot8-02-clean-rebuild, and ``make
 eco-base`` passed.
+
+From a clean checkout
+---------------------
+
+Commit 9ec27bc was then cloned into an empty folder and ``make signoff``
+ran with THREADS=8 from an empty build folder, CI (``.ci/run``, from another
+clean checkout of the same commit) beside its first 20 minutes:
+
+.. code-block:: text
+
+    make signoff (THREADS=8)                                   1 h 52 min 35 s, exit 0
+    SIGNOFF PASS vfpu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vfpu_slot: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    eco: the slot under build/top is release 1.0
+    SIGNOFF PASS vfpu_slot_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    checks: PASS                                   (release 1.0's slot, flat hold +13.0 ps)
+    checks: PASS                                   (the ECO'd slot, flat hold +8.4 ps)
+    eco: scan chains as in release 1.0 (count, lengths and inversions)
+    SIGNOFF PASS vfpu_lane8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vfpu_slot8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat func FF (extracted parasitics, 0 drivers unannotated, propagated clocks, 8 lanes): worst setup 52.3 ps, worst hold 13.7 ps
+    checks: PASS                                   (the derivative)
+
+Every figure above came out the same, the slot's record item included, and
+so did every release figure of the README. The derivative's slot DEFs
+(5_route, 5_1_eco, 6_final) equal those of the run above byte for byte, and
+release 1.0's and release 1.1's slot databases and all GDS files equal those
+of runs/ record slot8-02-clean-rebuild. Sign-off runs, from first file to
+report: ``vfpu_lane`` 20 min 42 s (with CI beside it), ``vfpu_slot`` 18 min
+43 s, ``vfpu_slot_eco`` 19 min 40 s, ``vfpu_lane8`` 13 min 23 s,
+``vfpu_slot8`` 26 min 11 s. CI passed in 19 min 27 s; with both running the
+machine's memory in use peaked at 44.6 GB of its 47 GB (sampled every 30 s).
+
+The routed slot's picture in doc/images was drawn again from the ECO'd slot
+(``make slot8-pictures``); the placed and congestion pictures came out the
+same, pixel for pixel.
