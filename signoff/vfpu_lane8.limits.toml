@@ -27,3 +27,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 173.664 x 61.560 um, 52% utilization
+max = 10690.8

@@ -84,3 +84,7 @@ min = 8.0
 [[goal]]
 figure = "bench_fp16_fma_per_cycle"        # sixteen complex FP16 FMAs per cycle over the slot
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 399.360 x 306.432 um, 1.3:1
+max = 122377.0
