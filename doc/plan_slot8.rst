@@ -647,11 +647,25 @@ Towards closure
 The plan's port budgets (section Timing across the lane boundary) hold at
 the top, but flat timing across the hierarchy found hold at FF on the
 result port only 2.3 ps above 0 after the clean rebuild (runs/ record
-slot8-02-clean-rebuild). Its output delays count from the clock's mean
-arrival over all flops, which the lanes' flops set behind their own trees,
-while the strip's result registers are clocked about 50 ps earlier at FF
-under the early derate. The slot therefore gains an ECO stage on its routed
+slot8-02-clean-rebuild). The slot therefore gains an ECO stage on its routed
 database, ``slot8/top_eco.tcl``: two buffers ahead of each result port
 buffer, the same on every port, which cost about 52 ps of the result
 ports' 381 ps of setup at SS and raise the flat hold to +13.7 ps, now
 inside a lane (runs/ record slot8-03-result-hold-eco).
+
+The routing stage's repair cannot see these paths, and the reason is the pin
+that carries the port budgets' reference, not the mean behind it. Each
+session takes the register clock pin nearest the mean clock arrival. With
+the lanes as views, the router's sessions and sign-off average the top's own
+registers and pick a strip register. The router's pin shares the strip's
+tree with the result registers down to its fourth level of buffers. The flat
+timing averages every flop and picks a lane flop, which shares only the
+``clk`` pin with the strip. The two means differ by 1 ps at FF (263.9 and
+264.8 ps), but on the hold path to ``result_valid`` the router takes 24.6 ps
+of reconvergence credit against its pin and the flat timing none, and the
+flat pin arrives 8.2 ps later. The router reads +35.0 ps where the flat
+timing reads +2.3 ps. A reference averaged over every flop still lands on a
+strip register and leaves the router's view at +34.4 ps. A lane's clock pin
+as the reference would need one offset for both corners and the lanes'
+internal arrival as placed in the slot, and it still read +11.9 ps, so the
+ECO stage stays (runs/ record slot8-04-port-reference).

@@ -288,3 +288,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 1,154 buffers added, cell area +101 um2
+   * - `slot8-04-port-reference <slot8-04-port-reference.rst>`_
+     - 112288c, scratch sessions only
+     - routed slot before and after its ECO stage, no new route
+     - n/a
+     - n/a
+     - router +35.0, flat +2.3 on ``result_valid`` at FF before the ECO stage
+     - n/a
+     - n/a
+     - no change, the ECO stage stays
