@@ -297,3 +297,12 @@ functional mode. "Ideal" means before the clock tree.
      - n/a
      - n/a
      - no change, the ECO stage stays
+   * - `slot8-04-port-reference <slot8-04-port-reference.rst>`_ (lane-pin route)
+     - 174e357 with trial result port budgets, not committed
+     - routed slot without its ECO stage; make slot8-checks PASS
+     - +24.2 flat
+     - 0
+     - +13.7 flat at FF, +34.2 on the result port
+     - 0
+     - 0 router markers, no sign-off DRC
+     - 24,532 cells, 2,997.6 um2 (ECO'd slot 24,559, 2,992.5 um2)
