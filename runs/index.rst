@@ -306,3 +306,13 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0 router markers, no sign-off DRC
      - 24,532 cells, 2,997.6 um2 (ECO'd slot 24,559, 2,992.5 um2)
+   * - `slot8-05-outline-goals <slot8-05-outline-goals.rst>`_
+     - 112288c
+     - SIGNOFF PASS ``vfpu_lane8`` and ``vfpu_slot8`` with the outlines as
+       goals
+     - +37.2 lane8, +27.3 slot8
+     - 0
+     - +13.0 lane8, +10.8 slot8
+     - 0
+     - 0
+     - lane 10,690.756 um2, slot 122,376.684 um2
