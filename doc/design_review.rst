@@ -585,3 +585,98 @@ the lanes' middles fall on the straps, the boundary slack arithmetic, the
 register map at eight lanes (``ID``, ``LANE_MASK``, ``FLAGS``, ``STATUS``),
 ``rst_n`` alone and ``axi_rst_n`` alone during an ``FMA`` stream and during
 an ``XFORM``, the scan chain and pin counts, and the CI time arithmetic.
+
+Eight-lane derivative: what landed
+----------------------------------
+
+After the derivative's first pass and the slot's ECO stage had landed, a
+reading of the landed repository gave six findings for release 2.0. The
+reader had the repository alone. The table keeps each finding with its
+severity as given, the fix or the reason for none, and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - D18
+     - The slot's ECO stage adds 1,154 BUFx2 on the result port because the
+       routing stage times the result ports from another clock reference
+       than the flat timing. The fix was taken to belong in the constraints
+       that the router's repair reads: the flat timing's reference, one
+       route with it, and the figures against the ECO stage's.
+     - medium
+     - Measured first: the router's sessions and sign-off average the top's
+       own registers, the flat timing every flop, and the means differ by
+       1 ps at FF. The gap is the reference pin. The router's is a strip
+       register on the result registers' own tree, which earns 24.6 ps of
+       reconvergence credit on the hold path, and the flat timing's is a
+       lane flop with none. One route with the result budgets counted from
+       a lane's clock pin gave the same flat hold (+13.7 ps, inside a lane)
+       with 1,219 hold buffers on the result paths, 5.1 um2 more area and
+       0.03 mW more power than the ECO stage, so the ECO stage stays. The
+       plan (section Towards closure) says why the repair cannot see these
+       paths.
+     - runs/ record slot8-04-port-reference: scratch sessions of the three
+       timers, the trial route, ``make slot8-checks`` on it (PASS) and the
+       sign-off power group. The kept slot: ``make slot8-checks`` (flat
+       hold +13.7 ps) and runs/ record slot8-05-outline-goals.
+   * - D19
+     - An integrator reads the slot's I/O budgets against some clock
+       latency at its ``clk`` pin, and the hand-off did not state it.
+     - medium
+     - The hand-off of release 2.0 has a port budget report of the slot:
+       for each corner the reference register of each clock with its
+       arrival from the clock pin, and for each port group the delays as
+       set, the window at the pins counted from the clock pin's edge, and
+       the slack. doc/integration.rst gives the windows at SS and FF.
+     - ``make handoff`` (release 2.0), vfpu_slot8.port_budgets.rpt.
+   * - D20
+     - A stock OpenSTA reading the hand-off's shift-mode constraints drops
+       every register behind a clock gate, because ``scan_en`` held at 1 on
+       the port turns off the gate's unconditional clock arc. Open since
+       release 1.1.
+     - medium
+     - Release 2.0's shift-mode files hold ``scan_en`` on the scan enable
+       pins of the flops and lanes instead of the port, leave the clock
+       gates' test pins free and keep the port untimed by a false path
+       (flow/handoff/shift_constraints.tcl). A plain OpenSTA session on the
+       hand-off's files then counts the flops whose scan input has both
+       checks, and the hand-off stops unless every flop is counted
+       (flow/handoff/shift_coverage.tcl). On the flow's own shift files the
+       count fails: 1 of 3,559 flops in the lane, 36 of 2,679 at the top.
+     - ``make handoff`` (release 2.0): 3,559 of 3,559 flops of
+       ``vfpu_lane8`` and 2,679 of 2,679 of ``vfpu_slot8`` timed, with all
+       1,392 inputs of the lane views checked, at SS and at FF.
+   * - D21
+     - The east lanes stand 0.096 um from the die edge, and the notes did not
+       say what the slot needs from its neighbour at that edge, or where its
+       drop and DRC figures stop.
+     - low
+     - doc/integration.rst (section Boundary of the eight-lane slot) asks
+       for a 1.0 um keep-out on every layer at the east edge, from the
+       kit's 1.0 um spacing of wide M8 and M9 and the slot's own shapes,
+       and states that the drop and DRC figures cover the slot's own
+       outline only. The hand-off reports the nearest shape to each edge,
+       by layer.
+     - ``make handoff`` (release 2.0), vfpu_slot8.edges.rpt.
+   * - D22
+     - CI beside ``make signoff`` took up to 44.6 of the machine's 47 GB.
+     - low
+     - The release run of five levels runs ``make signoff`` alone, then the
+       release runs one at a time, then the hand-off, with THREADS=8, and
+       CI runs on its own afterwards. Memory is sampled every 30 s.
+     - runs/ record release-2.0, with the peak.
+   * - D23
+     - The README opened with release 1.1 while release 2.0 was to be the
+       latest.
+     - low
+     - The README opens with the design as released in 2.0, its routed
+       picture and its targets against measured figures, and keeps
+       releases 1.1 and 1.0 in sections of their own.
+     - README.
