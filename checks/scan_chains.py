@@ -261,11 +261,14 @@ def main():
 
     memo, results = {}, []
     for chain in range(chains):
-        length, inversions, _ = trace(top, modules, chain, memo)
+        length, inversions, flops = trace(top, modules, chain, memo)
         if length == 0:
             fail(f"{args.top} chain {chain} holds no flop")
         results.append((length, inversions))
-        print(f"scan_chains: {args.top} chain {chain}: {length} flops, {inversions} inversions")
+        owners = sorted({flop.split("/")[0] for flop in flops if "/" in flop})
+        if any("/" not in flop for flop in flops):
+            owners.append(args.top)
+        print(f"scan_chains: {args.top} chain {chain}: {length} flops, {inversions} inversions, in {' '.join(owners)}")
     on_chains = sum(length for length, _ in results)
     print(f"scan_chains: {args.top} {chains} chains, {on_chains} of {count_scan_flops(top, modules)} scan flops")
 

@@ -1,7 +1,5 @@
 # Hand-off of the lane and the slot to chip integration, included by the root Makefile
 
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
 
@@ -11,28 +9,56 @@ HANDOFF_CORNERS := SS FF
 HANDOFF_THREADS ?= 4
 
 # Release
-# Release 1.1 hands off the slot of the STATUS ECO, release 1.0 the slot as
-# first signed off. The lane is the same in both. The ECO's bench is the
-# patched copy of the sources that its own sign-off reads.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
+# Release 2.0 hands off the eight-lane derivative, release 1.1 the slot of
+# the STATUS ECO and release 1.0 the slot as first signed off. Releases 1.0
+# and 1.1 share the lane. The ECO's bench is the patched copy of the sources
+# that its own sign-off reads.
+HANDOFF_RELEASE ?= 2.0
+HANDOFF_LANE := vfpu_lane
+HANDOFF_SLOT := vfpu_slot
+HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff
+HANDOFF_LANE_CONFIGURATION := signoff/vfpu_lane.toml
+HANDOFF_BENCH_ARGS :=
+HANDOFF_WORKLOAD_FIGURE :=
+HANDOFF_ADDED :=
+ifeq ($(HANDOFF_RELEASE),2.0)
+# The derivative's reports run in its own make (S8_MAKE), whose BUILD is
+# build/slot8, so the layout folders, the stage environments and the routed
+# stage that finishing read are those of the derivative's settings. The
+# paths outside that folder come in on its command line. The files carry the
+# sign-off names, and the modules inside them keep their own.
+HANDOFF_DIR := $(BUILD)/handoff-2.0
+HANDOFF_LANE := vfpu_lane8
+HANDOFF_SLOT := vfpu_slot8
+HANDOFF_SLOT_DIR = $(TOP_DIR)
+HANDOFF_SLOT_SIGNOFF = $(HANDOFF_SIGNOFF_DIR)/vfpu_slot8/report.json
+HANDOFF_SLOT_CONFIGURATION := signoff/vfpu_slot8.toml
+HANDOFF_LANE_CONFIGURATION := signoff/vfpu_lane8.toml
+HANDOFF_BENCH_ROOT ?=
+HANDOFF_BENCH_ARGS = +cases=$(HANDOFF_BENCH_ROOT)tests/cases
+HANDOFF_WORKLOAD_FIGURE = FIGURE fp32_fma_per_cycle $(LANES).0000
+HANDOFF_ADDED := handoff-scan handoff-budgets
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SLOT_DIR = $(ECO_TOP_DIR)
 HANDOFF_SLOT_STAGES := eco-gds eco-views
-HANDOFF_SLOT_SIGNOFF = $(BUILD)/signoff/vfpu_slot_eco/report.json
+HANDOFF_SLOT_SIGNOFF = $(HANDOFF_SIGNOFF_DIR)/vfpu_slot_eco/report.json
 HANDOFF_SLOT_CONFIGURATION := signoff/vfpu_slot_eco.toml
 HANDOFF_BENCH_ROOT = $(ECO_SRC)/
 else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SLOT_DIR = $(TOP_DIR)
 HANDOFF_SLOT_STAGES := top-gds top-views
-HANDOFF_SLOT_SIGNOFF = $(BUILD)/signoff/vfpu_slot/report.json
+HANDOFF_SLOT_SIGNOFF = $(HANDOFF_SIGNOFF_DIR)/vfpu_slot/report.json
 HANDOFF_SLOT_CONFIGURATION := signoff/vfpu_slot.toml
 HANDOFF_BENCH_ROOT :=
 else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 2.0, 1.1 or 1.0, not $(HANDOFF_RELEASE))
 endif
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SLOT_VIEWS_DIR = $(HANDOFF_SLOT_DIR)/views
 HANDOFF_SLOT_ENV = $(subst OUT_DIR=$(TOP_DIR),OUT_DIR=$(HANDOFF_SLOT_DIR),$(TOP_ENV))
-HANDOFF_LANE_SIGNOFF = $(BUILD)/signoff/vfpu_lane/report.json
+HANDOFF_LANE_SIGNOFF = $(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_LANE)/report.json
 
 # Inputs that can be pointed elsewhere
 HANDOFF_LANE_SPEF ?= $(LANE_DIR)/final.spef
@@ -65,16 +91,29 @@ HANDOFF_CLEAN_TOLERANCE := 0.5
 
 # A run that fails must leave no hand-off behind, so every step clears it
 # first, and the steps after the copy clear it when they fail.
-HANDOFF_OUTPUTS := $(addprefix $(HANDOFF_DIR)/,vfpu_lane vfpu_slot cells summary.txt SHA256SUMS)
+HANDOFF_OUTPUTS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LANE) $(HANDOFF_SLOT) cells summary.txt SHA256SUMS)
 handoff_or_clear = ( $(1) ) || { rm -rf $(HANDOFF_OUTPUTS); exit 1; }
 
 .PHONY: handoff handoff-reports handoff-activity handoff-timing handoff-power handoff-cells handoff-copy \
-	handoff-constraints handoff-collect
+	handoff-constraints handoff-collect handoff-scan handoff-budgets
 
+ifeq ($(HANDOFF_RELEASE),2.0)
+handoff: cells slot8-src
+	@$(S8_MAKE) lane-gds lane-abstract top-gds top-views
+	@$(S8_MAKE) handoff-reports THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) \
+		HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_BENCH_ROOT=$(S8_SRC)/
+else
 handoff: cells lane-gds lane-abstract $(HANDOFF_SLOT_STAGES)
 	@$(MAKE) --no-print-directory handoff-reports THREADS=$(HANDOFF_THREADS)
+endif
 
 handoff-reports: handoff-collect
+
+# Shift-mode check
+# A target named here runs once the written constraints have been read back,
+# with HANDOFF_DIR and HANDOFF_WORK set, and must fail on its own findings.
+# Nothing is named yet.
+HANDOFF_SHIFT_CHECK ?=
 
 # Workload activity
 # The testbench's workload run on the routed netlists of both levels, the
@@ -97,10 +136,12 @@ handoff-activity:
 	@echo "$(HANDOFF_CELL_MODELS) $(LANE_DIR)/final.v $(HANDOFF_SLOT_DIR)/final.v $(HANDOFF_BENCH_FILES) \
 		flow/handoff/workload_dump.sv" | tr ' ' '\n' > $(HANDOFF_ACTIVITY)/files.f
 	@$(call run_logged,$(HANDOFF_ACTIVITY)/workload.log,$(SIM_RUN) -f $(HANDOFF_ACTIVITY)/files.f \
-		--top handoff_workload +test=workload +dump=$(HANDOFF_VCD))
+		--top handoff_workload +test=workload +dump=$(HANDOFF_VCD) $(HANDOFF_BENCH_ARGS))
 	@[ "$$(tail -n 1 $(HANDOFF_ACTIVITY)/workload.log)" = "BENCH PASS" ] || \
 		{ echo "handoff: FAIL the workload run did not pass, see $(HANDOFF_ACTIVITY)/workload.log"; exit 1; }
-	@grep '^RUN test=workload' $(HANDOFF_ACTIVITY)/workload.log
+	@grep -E '^(RUN test=workload|FIGURE)' $(HANDOFF_ACTIVITY)/workload.log
+	$(if $(HANDOFF_WORKLOAD_FIGURE),@grep -qx '$(HANDOFF_WORKLOAD_FIGURE)' $(HANDOFF_ACTIVITY)/workload.log || \
+		{ echo "handoff: FAIL the workload did not run $(LANES) lanes, see $(HANDOFF_ACTIVITY)/workload.log"; exit 1; })
 
 # Timing
 # One session a mode and corner, each level on its own routed database. Each
@@ -157,26 +198,57 @@ handoff-cells:
 		$(foreach lef,$(LAYOUT_LEFS) $(ABSTRACT_DIR)/vfpu_lane.lef,--lef $(lef)) --macro vfpu_lane \
 		--kept $(HANDOFF_KEPT) --withdrawn $(CELLS_DIR)/withdrawn.txt --report $(HANDOFF_WORK)/cells/vfpu_slot.rpt
 
+# Scan chains
+# Traced from scan_in to scan_out in the routed netlists, the slot's through
+# its lanes
+handoff-scan:
+	@rm -rf $(HANDOFF_OUTPUTS) $(HANDOFF_WORK)/scan && mkdir -p $(HANDOFF_WORK)/scan
+	@$(call run_logged,$(HANDOFF_WORK)/scan/vfpu_lane.log,python3 checks/scan_chains.py \
+		--netlist $(LANE_DIR)/final.v --top vfpu_lane --out $(HANDOFF_WORK)/scan/vfpu_lane.svh)
+	@$(call run_logged,$(HANDOFF_WORK)/scan/vfpu_slot.log,python3 checks/scan_chains.py \
+		--netlist $(LANE_DIR)/final.v --netlist $(HANDOFF_SLOT_DIR)/final.v --top vfpu_slot \
+		--out $(HANDOFF_WORK)/scan/vfpu_slot.svh)
+	@tail -q -n 1 $(HANDOFF_WORK)/scan/vfpu_lane.log $(HANDOFF_WORK)/scan/vfpu_slot.log
+
+# Port budgets
+# The slot's budgets against its clock pins, in the functional mode. SS and
+# FF read the constraints as written for the hand-off, and TT, which has no
+# written file, the project's own.
+HANDOFF_BUDGET_CORNERS := SS TT FF
+handoff_budget_sdc = $(if $(filter $(1),$(HANDOFF_CORNERS)),$(HANDOFF_WORK)/timing/vfpu_slot.func.$(1).sdc,flow/sdc/vfpu_slot.func.sdc)
+
+handoff-budgets: handoff-timing
+	@rm -rf $(HANDOFF_OUTPUTS) $(HANDOFF_WORK)/budgets && mkdir -p $(HANDOFF_WORK)/budgets
+	@$(foreach corner,$(HANDOFF_BUDGET_CORNERS), \
+		$(call run_logged,$(HANDOFF_WORK)/budgets/vfpu_slot.$(corner).log,env $(HANDOFF_SLOT_ENV) CORNER=$(corner) \
+			HANDOFF_SDC=$(call handoff_budget_sdc,$(corner)) HANDOFF_SPEF=$(HANDOFF_SLOT_SPEF) \
+			HANDOFF_REPORT=$(HANDOFF_WORK)/budgets/vfpu_slot.$(corner).rpt \
+			HANDOFF_WRITTEN_SDC=$(HANDOFF_WORK)/budgets/vfpu_slot.$(corner).sdc \
+			$(PNR_RUN) flow/handoff/port_budgets.tcl) && \
+		grep '^handoff' $(HANDOFF_WORK)/budgets/vfpu_slot.$(corner).log &&) true
+
 # Hand-off folder
 # The views, netlists, parasitics and written constraints first, so that the
-# constraints can be read back from the hand-off itself.
+# constraints can be read back from the hand-off itself. The work files keep
+# the module names, and the hand-off the release's names.
 HANDOFF_CELL_FILES := kept.txt withdrawn.txt removed.csv counts.csv other_dont_use.csv dont_use.txt
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+handoff_name = $(if $(filter vfpu_lane,$(1)),$(HANDOFF_LANE),$(HANDOFF_SLOT))
 
-handoff-copy: handoff-timing handoff-power handoff-cells
+handoff-copy: handoff-timing handoff-power handoff-cells $(HANDOFF_ADDED)
 	@python3 flow/handoff/collect.py copy --out $(HANDOFF_DIR) \
-		--copy vfpu_lane/vfpu_lane.gds=$(LANE_DIR)/final.gds \
-		--copy vfpu_lane/vfpu_lane.lef=$(ABSTRACT_DIR)/vfpu_lane.lef \
-		$(foreach corner,$(ABSTRACT_CORNERS),--copy vfpu_lane/vfpu_lane_$(corner).lib=$(ABSTRACT_DIR)/vfpu_lane_$(corner).lib) \
-		--copy vfpu_lane/vfpu_lane.v=$(LANE_DIR)/final.v \
-		--copy vfpu_lane/vfpu_lane.spef=$(HANDOFF_LANE_SPEF) \
-		--copy vfpu_slot/vfpu_slot.gds=$(HANDOFF_SLOT_DIR)/final.gds \
-		--copy vfpu_slot/vfpu_slot.lef=$(HANDOFF_SLOT_VIEWS_DIR)/vfpu_slot.lef \
-		$(foreach corner,$(ABSTRACT_CORNERS),--copy vfpu_slot/vfpu_slot_$(corner).lib=$(HANDOFF_SLOT_VIEWS_DIR)/vfpu_slot_$(corner).lib) \
-		--copy vfpu_slot/vfpu_slot.v=$(HANDOFF_SLOT_DIR)/final.v \
-		--copy vfpu_slot/vfpu_slot.spef=$(HANDOFF_SLOT_SPEF) \
+		--copy $(HANDOFF_LANE)/$(HANDOFF_LANE).gds=$(LANE_DIR)/final.gds \
+		--copy $(HANDOFF_LANE)/$(HANDOFF_LANE).lef=$(ABSTRACT_DIR)/vfpu_lane.lef \
+		$(foreach corner,$(ABSTRACT_CORNERS),--copy $(HANDOFF_LANE)/$(HANDOFF_LANE)_$(corner).lib=$(ABSTRACT_DIR)/vfpu_lane_$(corner).lib) \
+		--copy $(HANDOFF_LANE)/$(HANDOFF_LANE).v=$(LANE_DIR)/final.v \
+		--copy $(HANDOFF_LANE)/$(HANDOFF_LANE).spef=$(HANDOFF_LANE_SPEF) \
+		--copy $(HANDOFF_SLOT)/$(HANDOFF_SLOT).gds=$(HANDOFF_SLOT_DIR)/final.gds \
+		--copy $(HANDOFF_SLOT)/$(HANDOFF_SLOT).lef=$(HANDOFF_SLOT_VIEWS_DIR)/vfpu_slot.lef \
+		$(foreach corner,$(ABSTRACT_CORNERS),--copy $(HANDOFF_SLOT)/$(HANDOFF_SLOT)_$(corner).lib=$(HANDOFF_SLOT_VIEWS_DIR)/vfpu_slot_$(corner).lib) \
+		--copy $(HANDOFF_SLOT)/$(HANDOFF_SLOT).v=$(HANDOFF_SLOT_DIR)/final.v \
+		--copy $(HANDOFF_SLOT)/$(HANDOFF_SLOT).spef=$(HANDOFF_SLOT_SPEF) \
 		$(foreach design,vfpu_lane vfpu_slot,$(foreach case,$(HANDOFF_CASES), \
-			--copy $(design)/sdc/$(design).$(case).sdc=$(HANDOFF_WORK)/timing/$(design).$(case).sdc)) \
+			--copy $(call handoff_name,$(design))/sdc/$(call handoff_name,$(design)).$(case).sdc=$(HANDOFF_WORK)/timing/$(design).$(case).sdc)) \
 		$(foreach file,$(HANDOFF_CELL_FILES),--copy cells/$(file)=$(CELLS_DIR)/$(file)) \
 		--copy cells/restricted_cells.py=flow/cells/restricted_cells.py
 
@@ -191,7 +263,7 @@ handoff_read_back = for mode in $(HANDOFF_MODES); do \
 		for corner in $(HANDOFF_CORNERS); do \
 			name=$(HANDOFF_WORK)/constraints/$(1).$$mode.$$corner; \
 			$(call run_logged,$$name.read_back.log,env $(2) CORNER=$$corner \
-				HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(1).$$mode.$$corner.sdc HANDOFF_SPEF=$(3) \
+				HANDOFF_SDC=$(HANDOFF_DIR)/$(call handoff_name,$(1))/sdc/$(call handoff_name,$(1)).$$mode.$$corner.sdc HANDOFF_SPEF=$(3) \
 				$(PNR_RUN) flow/handoff/read_back.tcl); \
 		done; \
 	done
@@ -199,10 +271,11 @@ handoff_read_back = for mode in $(HANDOFF_MODES); do \
 handoff_clean = for mode in $(HANDOFF_MODES); do \
 		for corner in $(HANDOFF_CORNERS); do \
 			name=$(HANDOFF_WORK)/constraints/$(1).$$mode.$$corner; \
+			files=$(HANDOFF_DIR)/$(call handoff_name,$(1)); \
 			env HANDOFF_KIT=$(LIB_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DESIGN=$(1) \
 				HANDOFF_LIBRARIES="$$(grep -F '$(LIB_DIR)/' $(HANDOFF_WORK)/timing/$(1).$$mode.$$corner.libs | tr '\n' ' ') $(2)" \
-				HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
-				HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(1).$$mode.$$corner.sdc \
+				HANDOFF_NETLIST=$$files/$(call handoff_name,$(1)).v HANDOFF_SPEF=$$files/$(call handoff_name,$(1)).spef \
+				HANDOFF_SDC=$$files/sdc/$(call handoff_name,$(1)).$$mode.$$corner.sdc \
 				$(HANDOFF_STA) -no_init -no_splash -exit flow/handoff/clean_timing.tcl > $$name.clean.log 2>&1 || \
 				{ tail -n 20 $$name.clean.log; echo "handoff: FAIL the clean session stopped, see $$name.clean.log"; exit 1; }; \
 		done; \
@@ -214,7 +287,7 @@ handoff-constraints: handoff-copy
 	@$(call handoff_or_clear,$(call handoff_read_back,vfpu_lane,$(LANE_ENV),$(HANDOFF_LANE_SPEF)))
 	@$(call handoff_or_clear,$(call handoff_read_back,vfpu_slot,$(HANDOFF_SLOT_ENV),$(HANDOFF_SLOT_SPEF)))
 	@$(call handoff_or_clear,$(call handoff_clean,vfpu_lane,))
-	@$(call handoff_or_clear,$(call handoff_clean,vfpu_slot,$(HANDOFF_DIR)/vfpu_lane/vfpu_lane_$$corner.lib))
+	@$(call handoff_or_clear,$(call handoff_clean,vfpu_slot,$(HANDOFF_DIR)/$(HANDOFF_LANE)/$(HANDOFF_LANE)_$$corner.lib))
 	@$(call handoff_or_clear,python3 flow/handoff/constraints.py check \
 		--read-back-tolerance $(HANDOFF_READ_BACK_TOLERANCE) --clean-tolerance $(HANDOFF_CLEAN_TOLERANCE) \
 		$(foreach design,vfpu_lane vfpu_slot,$(foreach case,$(HANDOFF_CASES), \
@@ -224,13 +297,25 @@ handoff-constraints: handoff-copy
 # Reports, summary and checksums
 # The power and drop reports carry the sign-off runs' own figures beside the
 # flow's, read from each run's report, and the limits that apply to them.
-handoff-collect: handoff-constraints
+# Release 2.0 adds the scan chains, the slot's port budgets, the stages that
+# finishing read, and the extraction rules, whose corners decide how many
+# parasitics files each level needs.
+HANDOFF_EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_ADDED_REPORTS = $(if $(HANDOFF_ADDED), \
+	--scan $(HANDOFF_LANE)=$(HANDOFF_WORK)/scan/vfpu_lane.log --scan $(HANDOFF_SLOT)=$(HANDOFF_WORK)/scan/vfpu_slot.log \
+	$(foreach corner,$(HANDOFF_BUDGET_CORNERS),--budgets $(HANDOFF_SLOT)=$(HANDOFF_WORK)/budgets/vfpu_slot.$(corner).rpt) \
+	--module $(HANDOFF_LANE)=vfpu_lane --module $(HANDOFF_SLOT)=vfpu_slot \
+	--finished $(HANDOFF_LANE)=$(LANE_ROUTED_STAGE) --finished $(HANDOFF_SLOT)=$(TOP_ROUTED_STAGE) \
+	--extraction-rules $(HANDOFF_EXTRACTION_RULES))
+
+handoff-collect: handoff-constraints $(HANDOFF_SHIFT_CHECK)
 	@$(call handoff_or_clear,python3 flow/handoff/collect.py report --out $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \
 		$(foreach design,vfpu_lane vfpu_slot,$(foreach case,$(HANDOFF_CASES), \
-			--timing $(design)=$(HANDOFF_WORK)/timing/$(design).$(case).rpt)) \
-		$(foreach design,vfpu_lane vfpu_slot,--constraints $(design)=$(HANDOFF_WORK)/constraints/$(design).rpt) \
-		$(foreach design,vfpu_lane vfpu_slot,--power $(design)=$(HANDOFF_WORK)/power/$(design).rpt) \
-		$(foreach design,vfpu_lane vfpu_slot,--cells $(design)=$(HANDOFF_WORK)/cells/$(design).rpt) \
-		--signoff vfpu_lane=$(HANDOFF_LANE_SIGNOFF) --signoff vfpu_slot=$(HANDOFF_SLOT_SIGNOFF) \
-		--configuration vfpu_lane=signoff/vfpu_lane.toml --configuration vfpu_slot=$(HANDOFF_SLOT_CONFIGURATION) \
-		--layout vfpu_lane=$(LANE_DIR)/final.def --layout vfpu_slot=$(HANDOFF_SLOT_DIR)/final.def)
+			--timing $(call handoff_name,$(design))=$(HANDOFF_WORK)/timing/$(design).$(case).rpt)) \
+		$(foreach design,vfpu_lane vfpu_slot,--constraints $(call handoff_name,$(design))=$(HANDOFF_WORK)/constraints/$(design).rpt) \
+		$(foreach design,vfpu_lane vfpu_slot,--power $(call handoff_name,$(design))=$(HANDOFF_WORK)/power/$(design).rpt) \
+		$(foreach design,vfpu_lane vfpu_slot,--cells $(call handoff_name,$(design))=$(HANDOFF_WORK)/cells/$(design).rpt) \
+		--signoff $(HANDOFF_LANE)=$(HANDOFF_LANE_SIGNOFF) --signoff $(HANDOFF_SLOT)=$(HANDOFF_SLOT_SIGNOFF) \
+		--configuration $(HANDOFF_LANE)=$(HANDOFF_LANE_CONFIGURATION) --configuration $(HANDOFF_SLOT)=$(HANDOFF_SLOT_CONFIGURATION) \
+		--layout $(HANDOFF_LANE)=$(LANE_DIR)/final.def --layout $(HANDOFF_SLOT)=$(HANDOFF_SLOT_DIR)/final.def \
+		$(HANDOFF_ADDED_REPORTS))

@@ -20,6 +20,11 @@ RUN_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+
 DRAWN = re.compile(r"^Power drawn from the grid: ([0-9.]+) mW$", re.M)
 SLVT = re.compile(r"^SLVT share: ([0-9.]+)% by cell count, ([0-9.]+)% by cell area\.", re.M)
 WITHDRAWN = re.compile(r"^Withdrawn cells \(kit cells outside the restricted list\): (\d+) instances$", re.M)
+SCAN_CHAIN = re.compile(r"^scan_chains: \S+ chain (\d+): (\d+) flops, (\d+) inversions, in (.+)$", re.M)
+SCAN_TOTAL = re.compile(r"^scan_chains: \S+ (\d+) chains, (\d+) of (\d+) scan flops$", re.M)
+BUDGET_HEAD = re.compile(r"^Corner (\S+), functional mode", re.M)
+BUDGET_REFERENCE = re.compile(r"^  (\S+) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+)  (\S+)$", re.M)
+DENSITY_RATE = re.compile(r"^DensityRate\s+(\d+)", re.M)
 CLEAN_ROW = re.compile(r"^(func|shift)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$", re.M)
 
 # Why the flow's figures differ from the sign-off run's, by figure
@@ -274,6 +279,8 @@ def report(args):
         summary += [f"{level} sign-off run ({run['path']}, {run['verdict']}): worst setup "
                     f"{figures['setup_slack_ns'] * 1e3:.1f} ps, worst hold {figures['hold_slack_ns'] * 1e3:.1f} ps"]
 
+    summary += added_reports(args, release)
+
     (args.out / "summary.txt").write_text("\n".join(summary) + "\n")
 
     # Checksums of everything handed off
@@ -284,6 +291,90 @@ def report(args):
             handle.write(f"{sha256(path)}  {path.relative_to(args.out)}\n")
     print("\n".join(summary))
     print(f"collect: {len(delivered)} files in {args.out}")
+
+SCAN_NOTE = [
+    "Each chain was traced in the routed netlists from its scan_in port to the scan_out port of the",
+    "same index by checks/scan_chains.py, the tracer of the project's shift simulation. The flops have a",
+    "QN output only, so every flop inverts, and a chain inverts end to end when its count is odd.",
+    "Buffers and inverters on the way are followed, and each chain's flops lie in the block named.",
+]
+BUDGET_NOTE = [
+    "The port budgets count from the clock arrival at a reference register inside the slot, the one",
+    "nearest the mean arrival of the slot's own registers. The table of each corner gives that",
+    "register, its clock arrival from the clock pin, and at the slot's pins the windows that the routed",
+    "slot with its extracted parasitics needs, all counted from the edge at the clock pins, whose",
+    "rising edges are aligned. An input must arrive by the setup figure before the capturing edge (a",
+    "negative figure allows it after the edge) and hold until the hold figure after the edge. An output",
+    "changes between the earliest and the latest figure after its launching edge. The slack columns are",
+    "those of the budgets as set: a core register clocked at the reference's arrival sees them. The",
+    "figures include the constraints' margins (5% derates, 40 ps setup and 8 ps hold uncertainty, a",
+    "BUFx2_ASAP7_75t_R driver on every input and 3 fF on every output). The path from rst_n to",
+    "issue_stall, the only one from pin to pin, is given apart and left out of the windows.",
+]
+
+
+def added_reports(args, release):
+    """Scan chain and port budget reports, and the notes on names, finishing
+    and parasitics, which only some releases ask for."""
+    summary = []
+    modules = dict(pairs(args.module, "--module"))
+    if modules:
+        summary += ["Names: the files under " + " and ".join(f"{name}/" for name in modules)
+                    + " carry the sign-off names, and the modules inside them keep "
+                    + " and ".join(modules.values()) + ", as the layouts have them"]
+    for level, stage in pairs(args.finished, "--finished"):
+        summary += [f"{level} finished from the routed stage {stage}"]
+
+    if args.extraction_rules:
+        text = read(args.extraction_rules)
+        rate = find(DENSITY_RATE, text, args.extraction_rules, "DensityRate line")
+        corners = int(rate.group(1))
+        if corners != 1:
+            fail(f"{args.extraction_rules} holds {corners} process corners, so each level needs a parasitics file "
+                 "for each corner")
+        summary += [f"Parasitics: one SPEF a level serves SS, TT and FF, because the extraction rules "
+                    f"({Path(args.extraction_rules).name}) hold one process corner, so only the cells' views change"
+                    " with the corner"]
+
+    for level, path in pairs(args.scan, "--scan"):
+        text = read(path)
+        chains = SCAN_CHAIN.findall(text)
+        total = find(SCAN_TOTAL, text, path, "chain count")
+        count, on_chains, flops = (int(value) for value in total.groups())
+        if len(chains) != count or [int(row[0]) for row in chains] != list(range(count)):
+            fail(f"{path} lists {len(chains)} chains in place of {count}")
+        if on_chains != flops:
+            fail(f"{path}: {flops - on_chains} scan flops are on no chain")
+        lengths = [int(row[1]) for row in chains]
+        lines = [f"{level} scan chains, {release}", "", *SCAN_NOTE, "",
+                 f"{count} chains, {on_chains} of {flops} scan flops on them, {min(lengths)} to {max(lengths)} flops a chain", "",
+                 f"{'chain':>5}  {'scan_in':14} {'scan_out':14} {'flops':>6}  {'inverts':7}  flops of"]
+        for chain, length, inversions, owner in chains:
+            lines.append(f"{chain:>5}  {'scan_in[' + chain + ']':14} {'scan_out[' + chain + ']':14} {int(length):6d}  "
+                         f"{'yes' if int(inversions) % 2 else 'no':7}  {owner}")
+        (args.out / level / f"{level}.scan.rpt").write_text("\n".join(lines) + "\n")
+        summary += [f"{level} scan: {count} chains of {min(lengths)} to {max(lengths)} flops, "
+                    f"{on_chains} of {flops} scan flops on them"]
+
+    budgets = {}
+    for level, path in pairs(args.budgets, "--budgets"):
+        budgets.setdefault(level, []).append(path)
+    for level, paths in budgets.items():
+        lines = [f"{level} port budgets against the clock pins, {release}", "", *BUDGET_NOTE]
+        summary += [f"{level} port budgets' reference, clock arrival from the clock pin (ps)"]
+        for path in paths:
+            text = read(path)
+            corner = find(BUDGET_HEAD, text, path, "corner line").group(1)
+            references = BUDGET_REFERENCE.findall(text)
+            if not references:
+                fail(f"{path} has no reference pin")
+            if "Inputs:" not in text or "Outputs:" not in text:
+                fail(f"{path} lacks the input or output table")
+            lines += ["", "=" * 100, text.rstrip()]
+            summary += [f"  {corner:3} {clock:8} {float(early):6.1f} to {float(late):6.1f}, midway {float(middle):6.1f} at {pin}"
+                        for clock, early, late, middle, pin in references]
+        (args.out / level / f"{level}.port_budgets.rpt").write_text("\n".join(lines) + "\n")
+    return summary
 
 
 def main():
@@ -302,6 +393,11 @@ def main():
     report_parser.add_argument("--signoff", action="append", default=[], help="LEVEL=report.json of the sign-off run")
     report_parser.add_argument("--configuration", action="append", default=[], help="LEVEL=configuration of the sign-off run")
     report_parser.add_argument("--layout", action="append", default=[], help="LEVEL=DEF that was handed off")
+    report_parser.add_argument("--scan", action="append", default=[], help="LEVEL=log of the scan chain tracer")
+    report_parser.add_argument("--budgets", action="append", default=[], help="LEVEL=port budgets of one corner")
+    report_parser.add_argument("--module", action="append", default=[], help="LEVEL=module inside its files")
+    report_parser.add_argument("--finished", action="append", default=[], help="LEVEL=routed stage that finishing read")
+    report_parser.add_argument("--extraction-rules", help="extraction rules of the parasitics")
     args = parser.parse_args()
     if args.step == "copy":
         copy_files(args)
