@@ -499,14 +499,15 @@ to them must meet the budgets above in both modes.
 Views
 -----
 
-``make handoff`` collects every file that the chip receives into
-build/handoff/, with the timing, power and drop, and cell reports of both
-levels, a summary of their figures (summary.txt) and a checksum list
-(SHA256SUMS). It builds release 1.1, the slot with the ``STATUS`` register
-added as a functional ECO on the routed slot of release 1.0, and ``make
-handoff HANDOFF_RELEASE=1.0`` builds release 1.0 into the same folder, which
-each run empties first. The lane and the constraints are the same in both
-releases.
+``make handoff HANDOFF_RELEASE=1.1`` collects every file that the chip
+receives into build/handoff/, with the timing, power and drop, and cell
+reports of both levels, a summary of their figures (summary.txt) and a
+checksum list (SHA256SUMS). Release 1.1 is the slot with the ``STATUS``
+register added as a functional ECO on the routed slot of release 1.0, and
+``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0 into the same folder,
+which each run empties first. The lane and the constraints are the same in
+both releases. Plain ``make handoff`` builds release 2.0, the eight-lane
+slot, into a folder of its own (see `Release 2.0, the eight-lane slot`_).
 
 .. list-table::
    :header-rows: 1
@@ -707,6 +708,180 @@ clock gates with its rising edge, for example with ``report_arrival`` on a
 lane register's clock pin, and must not take the missing paths as met. The
 flow's timer read the same files back with every slack within 0.1 ps of the
 report.
+
+Release 2.0, the eight-lane slot
+--------------------------------
+
+``make handoff`` builds release 2.0 by default: the eight-lane derivative,
+``vfpu_lane8`` and ``vfpu_slot8``, into build/handoff-2.0/. The six-lane
+releases keep build/handoff/, so a run of one release never clears the
+other's files. The derivative's rule runs the release's hand-off steps in
+the derivative's own make (``S8_MAKE`` in slot8/slot8.mk), so every level,
+view and stage setting is the derivative's. In particular the netlists,
+parasitics and written constraints come from the finishing stage, which
+reads whichever routed stage the derivative's settings name
+(``TOP_ROUTED_STAGE`` and ``LANE_ROUTED_STAGE``, both ``5_1_eco`` today),
+and summary.txt states that stage for each level.
+
+The files carry the sign-off names, but the layouts were made from the
+modules ``vfpu_lane`` and ``vfpu_slot`` at ``LANES`` = 8, and every file
+keeps those names inside: the GDS cells, the LEF macros, the Liberty cells,
+the netlists' modules and the parasitics' ``*DESIGN``. A chip links
+``vfpu_slot`` from vfpu_slot8.v and reads the lane's views as cell
+``vfpu_lane``. Note that a six-lane and an eight-lane slot can't be linked
+into one netlist without renaming one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - File under build/handoff-2.0/
+     - From
+     - Made by
+   * - vfpu_slot8/vfpu_slot8.gds
+     - build/slot8/top/final.gds, the eight lanes merged in
+     - ``make slot8-top``
+   * - vfpu_slot8/vfpu_slot8.lef, _SS.lib, _TT.lib, _FF.lib
+     - build/slot8/top/views/
+     - ``make slot8-top``
+   * - vfpu_slot8/vfpu_slot8.v, .spef
+     - build/slot8/top/final.v, final.spef
+     - the slot's finishing stage
+   * - vfpu_slot8/sdc/vfpu_slot8.MODE.CORNER.sdc
+     - written from build/slot8/top/6_final.odb
+     - ``make handoff``
+   * - vfpu_lane8/vfpu_lane8.gds, .lef, _SS.lib, _TT.lib, _FF.lib, .v,
+       .spef, sdc/
+     - build/slot8/lane/final.gds, abstract/, final.v, final.spef, and
+       constraints written from 6_final.odb
+     - ``make slot8-lane``, ``make handoff``
+   * - timing, power_ir and cells reports of each level
+     - as in release 1.1
+     - ``make handoff``
+   * - vfpu_lane8.scan.rpt, vfpu_slot8.scan.rpt
+     - the routed netlists, traced by checks/scan_chains.py
+     - ``make handoff``
+   * - vfpu_slot8.port_budgets.rpt
+     - flow/handoff/port_budgets.tcl on the routed slot at SS, TT and FF
+     - ``make handoff``
+   * - cells/, summary.txt, SHA256SUMS
+     - as in release 1.1
+     - ``make handoff``
+
+The workload that the power reports rest on is the bench's ``workload`` run
+from the derivative's own sources (build/slot8/src, with its cases generated
+at eight lanes). The hand-off stops unless that run prints
+``FIGURE fp32_fma_per_cycle 8.0000``. The power and drop figures that count
+are the sign-off runs', 33.30 mW and 0.65% for a lane and 273.33 mW and 1.09%
+for the slot (build/signoff/vfpu_lane8/ and vfpu_slot8/report.json).
+
+Parasitics
+~~~~~~~~~~
+
+Each level has one SPEF, and it serves SS, TT and FF alike. The kit's
+extraction rules (rcx_patterns.rules) hold one process corner, so the flow
+extracts once and the wires' resistance and capacitance don't change with
+the corner. Only the cells' Liberty does. The sign-off command also extracts
+once, and its SS, TT and FF files are the same byte for byte. ``make
+handoff`` stops if the rules file holds more than one corner, because each
+level would then need a file per corner.
+
+Port budgets against the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of `Port budgets`_ hold for the eight-lane slot with the same
+shares, counted from a reference register inside the slot (see
+`Constraints`_). vfpu_slot8.port_budgets.rpt turns them into figures at the
+slot's pins, so the core's side can be timed against the slot without the
+project's flow. For each corner it gives the reference register of each
+clock with its clock arrival from the clock pin, and for each port group the
+delays as set, the window at the pins and the slack. Every window counts
+from the clock edge at the slot's clock pins. The reference register is
+chosen again at each corner, so it differs between them.
+
+For example, at SS the ``clk`` budgets count from
+``u_collect.g_lane[7].data_q[21]$_DFF_P_/CLK``, which the clock reaches
+395.3 to 462.5 ps after the ``clk`` pin (midway 428.9 ps). The load port's
+50% is 625 ps after that arrival, and the routed slot needs ``load_*`` at
+its pins 2.0 ps before the next ``clk`` edge and held until 341.3 ps after
+it, which leaves 160.5 ps of setup and 54.0 ps of hold slack. The windows
+at SS and FF (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Port group
+     - Clock
+     - SS
+     - FF
+   * - Issue inputs (setup before, hold after the edge)
+     - ``clk``
+     - -12.7, 328.0
+     - -45.2, 223.8
+   * - Load inputs
+     - ``clk``
+     - 2.0, 341.3
+     - -21.4, 231.6
+   * - AXI inputs
+     - ``axi_clk``
+     - 133.8, 338.3
+     - 25.0, 236.6
+   * - ``axi_rst_n``, ``scan_in[33]``
+     - ``axi_clk``
+     - 28.6, 331.5
+     - -16.8, 239.2
+   * - Other core inputs (``rst_n``, ``scan_en``, ``scan_in[32:0]``)
+     - ``clk``
+     - 105.4, 335.7
+     - 31.4, 225.9
+   * - ``issue_stall`` (earliest, latest change after the edge)
+     - ``clk``
+     - 544.9 to 775.8
+     - 319.5 to 445.6
+   * - Result outputs
+     - ``clk``
+     - 564.6 to 765.8
+     - 323.6 to 424.9
+   * - AXI outputs
+     - ``axi_clk``
+     - 521.8 to 664.6
+     - 313.5 to 385.2
+   * - ``scan_out[33]``
+     - ``axi_clk``
+     - 547.9 to 639.4
+     - 326.1 to 373.9
+   * - ``scan_out[32:0]``
+     - ``clk``
+     - 549.2 to 953.4
+     - 320.4 to 559.2
+
+A negative setup figure lets the input arrive after the edge, because the
+capturing register's clock arrives later still. ``issue_stall`` is launched
+by registers of both clocks. The path from ``rst_n`` to ``issue_stall`` is
+given apart, 41.2 to 55.9 ps at SS. Some ports reach no register and have
+no window: ``issue_instr[8:0]``, ``s_axi_wdata[31:8]``,
+``s_axi_wstrb[3:1]``, ``s_axi_bresp`` and ``s_axi_rresp``, and ``scan_en``,
+which the functional mode holds at 0.
+
+Scan chains
+~~~~~~~~~~~
+
+The slot has 34 chains. Chains 4i to 4i + 3 run through lane *i* with 889,
+890, 890 and 890 flops, chain 32 holds the strip's 2,621 ``clk`` flops and
+chain 33 its 58 ``axi_clk`` flops, whose ports follow that clock's budgets.
+A full load of the longest chain takes 2,621 shift cycles, 26.2 us at
+100 MHz. The scan reports list every chain with its ports, length and
+whether it inverts end to end.
+
+Shift mode in a stock timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift-mode files behave in OpenSTA as `Constraints`_ describes for the
+six-lane slot. Constraints for the shift mode written for a stock timer, and
+a check that counts its timed endpoints against the flops, are not part of
+this hand-off yet. The rule runs a target named by ``HANDOFF_SHIFT_CHECK``
+after the read-back, and none is named.
 
 Open items
 ----------
