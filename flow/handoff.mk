@@ -141,7 +141,7 @@ handoff-activity:
 		{ echo "handoff: FAIL the workload run did not pass, see $(HANDOFF_ACTIVITY)/workload.log"; exit 1; }
 	@grep -E '^(RUN test=workload|FIGURE)' $(HANDOFF_ACTIVITY)/workload.log
 	$(if $(HANDOFF_WORKLOAD_FIGURE),@grep -qx '$(HANDOFF_WORKLOAD_FIGURE)' $(HANDOFF_ACTIVITY)/workload.log || \
-		{ echo "handoff: FAIL the workload did not run $(LANES) lanes, see $(HANDOFF_ACTIVITY)/workload.log"; exit 1; })
+		{ echo "handoff: FAIL the workload in $(HANDOFF_ACTIVITY)/workload.log did not run $(LANES) lanes"; exit 1; })
 
 # Timing
 # One session a mode and corner, each level on its own routed database. Each
