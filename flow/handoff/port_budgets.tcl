@@ -80,16 +80,9 @@ dict for {clock pins} $references {
     lappend reference_rows [list $clock [lindex [dict keys $pins] 0] $early $late [expr {($early + $late) / 2}]]
 }
 
-# Rising-edge period of each clock
-set periods {}
-foreach clock [all_clocks] {
-    dict set periods [get_name $clock] [sta::time_sta_ui [get_property $clock period]]
-}
-
 # Port groups, as the port budgets arrange them
 set scan_ports [get_ports {scan_in[*]}]
 set register_chain [expr {[llength $scan_ports] - 1}]
-set clocks [get_ports {clk axi_clk}]
 set groups [list \
     "issue inputs" input [get_ports {issue_valid issue_instr[*]}] \
     "issue_stall" output [get_ports issue_stall] \
@@ -110,7 +103,7 @@ foreach {name direction ports} $groups {
 }
 set others_in {}
 foreach port [all_inputs] {
-    if {![dict exists $named [get_full_name $port]] && $port ni $clocks} { lappend others_in $port }
+    if {![dict exists $named [get_full_name $port]] && [get_full_name $port] ni {clk axi_clk}} { lappend others_in $port }
 }
 set others_out {}
 foreach port [all_outputs] {
