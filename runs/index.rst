@@ -288,3 +288,12 @@ functional mode. "Ideal" means before the clock tree.
      - 0
      - 0
      - 1,154 buffers added, cell area +101 um2
+   * - `handoff-01-release-2.0 <handoff-01-release-2.0.rst>`_
+     - a6d8628
+     - hand-off of release 2.0 (``vfpu_lane8``, ``vfpu_slot8``), 39 files
+     - +19.6 lane8, +26.8 slot8 (flow's timer)
+     - 0
+     - +13.6 lane8, +12.6 slot8 at FF
+     - n/a
+     - n/a
+     - n/a
