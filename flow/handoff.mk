@@ -37,7 +37,9 @@ HANDOFF_LANE_CONFIGURATION := signoff/vfpu_lane8.toml
 HANDOFF_BENCH_ROOT ?=
 HANDOFF_BENCH_ARGS = +cases=$(HANDOFF_BENCH_ROOT)tests/cases
 HANDOFF_WORKLOAD_FIGURE = FIGURE fp32_fma_per_cycle $(LANES).0000
-HANDOFF_ADDED := handoff-scan handoff-budgets
+HANDOFF_ADDED := handoff-scan handoff-budgets handoff-shift handoff-edges
+HANDOFF_STOCK_SHIFT := 1
+HANDOFF_SHIFT_CHECK := handoff-shift-check
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SLOT_DIR = $(ECO_TOP_DIR)
@@ -95,7 +97,7 @@ HANDOFF_OUTPUTS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LANE) $(HANDOFF_SLOT) c
 handoff_or_clear = ( $(1) ) || { rm -rf $(HANDOFF_OUTPUTS); exit 1; }
 
 .PHONY: handoff handoff-reports handoff-activity handoff-timing handoff-power handoff-cells handoff-copy \
-	handoff-constraints handoff-collect handoff-scan handoff-budgets
+	handoff-constraints handoff-collect handoff-scan handoff-budgets handoff-shift handoff-edges handoff-shift-check
 
 ifeq ($(HANDOFF_RELEASE),2.0)
 handoff: cells slot8-src
@@ -112,8 +114,8 @@ handoff-reports: handoff-collect
 # Shift-mode check
 # A target named here runs once the written constraints have been read back,
 # with HANDOFF_DIR and HANDOFF_WORK set, and must fail on its own findings.
-# Nothing is named yet.
 HANDOFF_SHIFT_CHECK ?=
+HANDOFF_STOCK_SHIFT ?=
 
 # Workload activity
 # The testbench's workload run on the routed netlists of both levels, the
@@ -227,6 +229,38 @@ handoff-budgets: handoff-timing
 			$(PNR_RUN) flow/handoff/port_budgets.tcl) && \
 		grep '^handoff' $(HANDOFF_WORK)/budgets/vfpu_slot.$(corner).log &&) true
 
+# Shift mode for a stock timer
+# The flow's shift-mode files hold scan_en at 1 on the port. A stock timer
+# then finds the clock gates' test pins constant and keeps only the gates'
+# falling-edge arc, so every register behind a gate drops out. The hand-off's
+# files hold scan_en on the scan enable pins of the flops and lanes instead.
+# $(call handoff_kit_libraries,DESIGN,MODE,CORNER)
+handoff_kit_libraries = $$(grep -F '$(LIB_DIR)/' $(HANDOFF_WORK)/timing/$(1).$(2).$(3).libs | tr '\n' ' ')
+handoff_lane_view = $(if $(filter vfpu_slot,$(1)),$(2)_$(3).lib)
+handoff_netlist = $(if $(filter vfpu_slot,$(1)),$(HANDOFF_SLOT_DIR),$(LANE_DIR))/final.v
+
+handoff-shift: handoff-timing
+	@rm -rf $(HANDOFF_OUTPUTS) $(HANDOFF_WORK)/shift && mkdir -p $(HANDOFF_WORK)/shift
+	@$(foreach design,vfpu_lane vfpu_slot,$(foreach corner,$(HANDOFF_CORNERS), \
+		name=$(HANDOFF_WORK)/shift/$(design).shift.$(corner); \
+		env HANDOFF_LIBRARIES="$(call handoff_kit_libraries,$(design),shift,$(corner)) $(call handoff_lane_view,$(design),$(ABSTRACT_DIR)/vfpu_lane,$(corner))" \
+			HANDOFF_NETLIST=$(call handoff_netlist,$(design)) HANDOFF_DESIGN=$(design) \
+			HANDOFF_SDC=$(HANDOFF_WORK)/timing/$(design).shift.$(corner).sdc HANDOFF_SHIFT_SDC=$$name.sdc \
+			$(HANDOFF_STA) -no_init -no_splash -exit flow/handoff/shift_constraints.tcl > $$name.log 2>&1; \
+		grep '^handoff shift constraints' $$name.log && [ -s $$name.sdc ] || \
+			{ tail -n 20 $$name.log; echo "handoff: FAIL the shift-mode constraints of $(design) at $(corner), see $$name.log"; exit 1; };))
+
+# Outline
+# The nearest shape to each edge of both levels, by layer, from their GDS
+HANDOFF_LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+handoff-edges:
+	@rm -rf $(HANDOFF_OUTPUTS) $(HANDOFF_WORK)/edges && mkdir -p $(HANDOFF_WORK)/edges
+	@$(PYTHON_EXE) flow/handoff/edges.py --gds $(LANE_DIR)/final.gds --lyp $(HANDOFF_LAYER_PROPERTIES) \
+		--lef $(ABSTRACT_DIR)/vfpu_lane.lef --report $(HANDOFF_WORK)/edges/vfpu_lane.rpt
+	@$(PYTHON_EXE) flow/handoff/edges.py --gds $(HANDOFF_SLOT_DIR)/final.gds --lyp $(HANDOFF_LAYER_PROPERTIES) \
+		--lef $(HANDOFF_SLOT_VIEWS_DIR)/vfpu_slot.lef --report $(HANDOFF_WORK)/edges/vfpu_slot.rpt
+
 # Hand-off folder
 # The views, netlists, parasitics and written constraints first, so that the
 # constraints can be read back from the hand-off itself. The work files keep
@@ -234,6 +268,7 @@ handoff-budgets: handoff-timing
 HANDOFF_CELL_FILES := kept.txt withdrawn.txt removed.csv counts.csv other_dont_use.csv dont_use.txt
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
 handoff_name = $(if $(filter vfpu_lane,$(1)),$(HANDOFF_LANE),$(HANDOFF_SLOT))
+handoff_sdc_source = $(HANDOFF_WORK)/$(if $(and $(HANDOFF_STOCK_SHIFT),$(filter shift.%,$(2))),shift,timing)/$(1).$(2).sdc
 
 handoff-copy: handoff-timing handoff-power handoff-cells $(HANDOFF_ADDED)
 	@python3 flow/handoff/collect.py copy --out $(HANDOFF_DIR) \
@@ -248,7 +283,7 @@ handoff-copy: handoff-timing handoff-power handoff-cells $(HANDOFF_ADDED)
 		--copy $(HANDOFF_SLOT)/$(HANDOFF_SLOT).v=$(HANDOFF_SLOT_DIR)/final.v \
 		--copy $(HANDOFF_SLOT)/$(HANDOFF_SLOT).spef=$(HANDOFF_SLOT_SPEF) \
 		$(foreach design,vfpu_lane vfpu_slot,$(foreach case,$(HANDOFF_CASES), \
-			--copy $(call handoff_name,$(design))/sdc/$(call handoff_name,$(design)).$(case).sdc=$(HANDOFF_WORK)/timing/$(design).$(case).sdc)) \
+			--copy $(call handoff_name,$(design))/sdc/$(call handoff_name,$(design)).$(case).sdc=$(call handoff_sdc_source,$(design),$(case)))) \
 		$(foreach file,$(HANDOFF_CELL_FILES),--copy cells/$(file)=$(CELLS_DIR)/$(file)) \
 		--copy cells/restricted_cells.py=flow/cells/restricted_cells.py
 
@@ -294,6 +329,24 @@ handoff-constraints: handoff-copy
 			--case $(design).$(case)=$(HANDOFF_WORK)/timing/$(design).$(case).rpt,$(HANDOFF_WORK)/constraints/$(design).$(case))) \
 		$(foreach design,vfpu_lane vfpu_slot,--out $(design)=$(HANDOFF_WORK)/constraints/$(design).rpt))
 
+# Timed flops of the shift mode
+# A plain OpenSTA session on the hand-off's own files counts the flops whose
+# scan input has both a setup and a hold check, and at the top every input
+# check and output arc of the lane views.
+handoff-shift-check: handoff-constraints
+	@mkdir -p $(HANDOFF_WORK)/shift
+	@$(call handoff_or_clear,$(foreach design,vfpu_lane vfpu_slot,$(foreach corner,$(HANDOFF_CORNERS), \
+		name=$(HANDOFF_WORK)/shift/$(design).$(corner).coverage; \
+		files=$(HANDOFF_DIR)/$(call handoff_name,$(design)); \
+		env HANDOFF_KIT=$(LIB_DIR) HANDOFF_LEVEL=$(call handoff_name,$(design)) CORNER=$(corner) \
+			HANDOFF_LIBRARIES="$(call handoff_kit_libraries,$(design),shift,$(corner)) $(call handoff_lane_view,$(design),$(HANDOFF_DIR)/$(HANDOFF_LANE)/$(HANDOFF_LANE),$(corner))" \
+			HANDOFF_NETLIST=$$files/$(call handoff_name,$(design)).v HANDOFF_DESIGN=$(design) \
+			HANDOFF_SPEF=$$files/$(call handoff_name,$(design)).spef \
+			HANDOFF_SDC=$$files/sdc/$(call handoff_name,$(design)).shift.$(corner).sdc \
+			$(HANDOFF_STA) -no_init -no_splash -exit flow/handoff/shift_coverage.tcl > $$name.log 2>&1 && \
+		grep -E '^handoff shift $(call handoff_name,$(design)) $(corner): flops [0-9]+, timed [0-9]+, untimed 0$$' $$name.log || \
+			{ grep '^handoff shift' $$name.log | tail -n 5; echo "handoff: FAIL shift-mode flops untimed in a stock timer, see $$name.log"; exit 1; };)))
+
 # Reports, summary and checksums
 # The power and drop reports carry the sign-off runs' own figures beside the
 # flow's, read from each run's report, and the limits that apply to them.
@@ -306,7 +359,10 @@ HANDOFF_ADDED_REPORTS = $(if $(HANDOFF_ADDED), \
 	$(foreach corner,$(HANDOFF_BUDGET_CORNERS),--budgets $(HANDOFF_SLOT)=$(HANDOFF_WORK)/budgets/vfpu_slot.$(corner).rpt) \
 	--module $(HANDOFF_LANE)=vfpu_lane --module $(HANDOFF_SLOT)=vfpu_slot \
 	--finished $(HANDOFF_LANE)=$(LANE_ROUTED_STAGE) --finished $(HANDOFF_SLOT)=$(TOP_ROUTED_STAGE) \
-	--extraction-rules $(HANDOFF_EXTRACTION_RULES))
+	--extraction-rules $(HANDOFF_EXTRACTION_RULES) \
+	$(foreach design,vfpu_lane vfpu_slot,--edges $(call handoff_name,$(design))=$(HANDOFF_WORK)/edges/$(design).rpt) \
+	$(foreach design,vfpu_lane vfpu_slot,$(foreach corner,$(HANDOFF_CORNERS), \
+		--shift $(call handoff_name,$(design))=$(HANDOFF_WORK)/shift/$(design).$(corner).coverage.log)))
 
 handoff-collect: handoff-constraints $(HANDOFF_SHIFT_CHECK)
 	@$(call handoff_or_clear,python3 flow/handoff/collect.py report --out $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) \

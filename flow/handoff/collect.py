@@ -23,6 +23,9 @@ WITHDRAWN = re.compile(r"^Withdrawn cells \(kit cells outside the restricted lis
 SCAN_CHAIN = re.compile(r"^scan_chains: \S+ chain (\d+): (\d+) flops, (\d+) inversions, in (.+)$", re.M)
 SCAN_TOTAL = re.compile(r"^scan_chains: \S+ (\d+) chains, (\d+) of (\d+) scan flops$", re.M)
 BUDGET_HEAD = re.compile(r"^Corner (\S+), functional mode", re.M)
+SHIFT_TOTAL = re.compile(r"^handoff shift (\S+) (\S+): flops (\d+), timed (\d+), untimed (\d+)$", re.M)
+SHIFT_VIEWS = re.compile(r"^handoff shift \S+ \S+ views: .*inputs checked (\d+) of (\d+), outputs launched (\d+) of (\d+)$", re.M)
+EDGES_ROW = re.compile(r"^(\S+) +(-?[\d.]+) +(-?[\d.]+) +(-?[\d.]+) +(-?[\d.]+)$", re.M)
 BUDGET_REFERENCE = re.compile(r"^  (\S+) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+)  (\S+)$", re.M)
 DENSITY_RATE = re.compile(r"^DensityRate\s+(\d+)", re.M)
 CLEAN_ROW = re.compile(r"^(func|shift)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$", re.M)
@@ -312,6 +315,14 @@ BUDGET_NOTE = [
     "issue_stall, the only one from pin to pin, is given apart and left out of the windows.",
 ]
 
+SHIFT_NOTE = [
+    "The shift-mode files under sdc/ hold scan_en at 1 on the scan enable pins of the flops and lanes, not",
+    "on the port, so that a stock timer keeps the clock gates' unconditional arc and passes both clock",
+    "edges. A plain OpenSTA session on the hand-off's own files and the kit's Liberty counted the flops",
+    "whose scan input has both a setup and a hold check, and at the top the lane views' input checks",
+    "and output arcs, through which the lanes' own flops are timed.",
+]
+
 
 def added_reports(args, release):
     """Scan chain and port budget reports, and the notes on names, finishing
@@ -356,6 +367,38 @@ def added_reports(args, release):
         summary += [f"{level} scan: {count} chains of {min(lengths)} to {max(lengths)} flops, "
                     f"{on_chains} of {flops} scan flops on them"]
 
+    shift = {}
+    for level, path in pairs(args.shift, "--shift"):
+        shift.setdefault(level, []).append(path)
+    for level, paths in shift.items():
+        lines = [f"{level} shift mode in a stock timer, {release}", "", *SHIFT_NOTE, ""]
+        counts = []
+        for path in paths:
+            text = read(path)
+            total = find(SHIFT_TOTAL, text, path, "count of timed flops")
+            name, corner, flops, timed, untimed = total.groups()
+            if name != level or int(untimed) or timed != flops:
+                fail(f"{path}: {untimed} of {flops} flops of {name} untimed at {corner}")
+            views = SHIFT_VIEWS.search(text)
+            if views and (views.group(1) != views.group(2) or views.group(3) != views.group(4)):
+                fail(f"{path}: lane view pins untimed at {corner}")
+            lines += [line for line in text.splitlines()
+                      if line.startswith("handoff shift ") and not re.search(r" untimed( flop| view pin)?:", line)]
+            counts.append(f"{corner} {timed} of {flops} flops timed")
+        (args.out / level / f"{level}.shift_coverage.rpt").write_text("\n".join(lines) + "\n")
+        summary += [f"{level} shift mode in a stock timer: " + ", ".join(counts)]
+
+    for level, path in pairs(args.edges, "--edges"):
+        text = read(path)
+        rows = EDGES_ROW.findall(text)
+        if not rows:
+            fail(f"{path} has no layer rows")
+        nearest = {edge: min((float(row[column]), row[0]) for row in rows)
+                   for column, edge in enumerate(("west", "south", "east", "north"), start=1)}
+        (args.out / level / f"{level}.edges.rpt").write_text(text)
+        summary += [f"{level} nearest shape to each edge (um): "
+                    + ", ".join(f"{edge} {gap:.3f} ({layer})" for edge, (gap, layer) in nearest.items())]
+
     budgets = {}
     for level, path in pairs(args.budgets, "--budgets"):
         budgets.setdefault(level, []).append(path)
@@ -398,6 +441,8 @@ def main():
     report_parser.add_argument("--module", action="append", default=[], help="LEVEL=module inside its files")
     report_parser.add_argument("--finished", action="append", default=[], help="LEVEL=routed stage that finishing read")
     report_parser.add_argument("--extraction-rules", help="extraction rules of the parasitics")
+    report_parser.add_argument("--shift", action="append", default=[], help="LEVEL=stock timer's shift-mode count")
+    report_parser.add_argument("--edges", action="append", default=[], help="LEVEL=nearest shape to each edge")
     args = parser.parse_args()
     if args.step == "copy":
         copy_files(args)

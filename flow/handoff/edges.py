@@ -1,6 +1,6 @@
 """Distance from each edge of a block's outline to its nearest shape, by layer.
 
-Run in KLayout's Python: python edges.py --gds B.gds --lyp T.lyp --size W H --report R.rpt
+Run in KLayout's Python: python edges.py --gds B.gds --lyp T.lyp --lef B.lef --report R.rpt
 """
 import argparse
 import re
@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--lyp", required=True)
-    parser.add_argument("--size", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--lef", required=True, help="the block's LEF, whose SIZE is its outline")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -45,7 +45,10 @@ def main():
     if len(tops) != 1:
         fail(f"{args.gds} has {len(tops)} top cells")
     top = tops[0]
-    width, height = args.size
+    size = re.search(rf"MACRO {re.escape(top.name)}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(args.lef).read(), re.S)
+    if size is None:
+        fail(f"{args.lef} gives no SIZE of {top.name}")
+    width, height = float(size.group(1)), float(size.group(2))
 
     # Drawing layers only, with the gap to the west, south, east and north
     # edges; a negative gap is a shape beyond the outline.
