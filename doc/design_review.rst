@@ -668,9 +668,10 @@ it.
    * - D22
      - CI beside ``make signoff`` took up to 44.6 of the machine's 47 GB.
      - low
-     - The release run of five levels runs ``make signoff`` alone, then the
-       release runs one at a time, then the hand-off, with THREADS=8, and
-       CI runs on its own afterwards. Memory is sampled every 30 s.
+     - The release run of five levels runs ``make signoff`` alone with
+       THREADS=8, then the five release runs one at a time, then the
+       hand-offs. CI ran on its own, before it. Memory is sampled every
+       30 s.
      - runs/ record release-2.0, with the peak.
    * - D23
      - The README opened with release 1.1 while release 2.0 was to be the

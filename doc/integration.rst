@@ -12,7 +12,11 @@ M9 straps and routes nothing over the slot.
 What the ports do is specified in "Interface of vfpu_slot". The design behind
 them, with its floorplan and clock tree, is in "NAUTICAL-VFPU slot
 specification". The figures below come from the routed databases of commit
-5abd6d1 unless a note says otherwise.
+5abd6d1 unless a note says otherwise, and describe the six-lane slot of
+releases 1.0 and 1.1. Release 2.0 is the same slot with eight lanes
+(``vfpu_slot8``), whose outline, pins, clocks, supply, boundary and hand-off
+are in `Release 2.0, the eight-lane slot`_. Where that section is silent,
+the six-lane slot's notes hold for it too.
 
 Outline and placement
 ---------------------
@@ -764,6 +768,12 @@ into one netlist without renaming one of them.
    * - vfpu_slot8.port_budgets.rpt
      - flow/handoff/port_budgets.tcl on the routed slot at SS, TT and FF
      - ``make handoff``
+   * - vfpu_lane8.shift_coverage.rpt, vfpu_slot8.shift_coverage.rpt
+     - flow/handoff/shift_coverage.tcl in OpenSTA on the hand-off's files
+     - ``make handoff``
+   * - vfpu_lane8.edges.rpt, vfpu_slot8.edges.rpt
+     - flow/handoff/edges.py on each level's GDS and LEF
+     - ``make handoff``
    * - cells/, summary.txt, SHA256SUMS
      - as in release 1.1
      - ``make handoff``
@@ -774,6 +784,205 @@ at eight lanes). The hand-off stops unless that run prints
 ``FIGURE fp32_fma_per_cycle 8.0000``. The power and drop figures that count
 are the sign-off runs', 33.30 mW and 0.65% for a lane and 273.33 mW and 1.09%
 for the slot (build/signoff/vfpu_lane8/ and vfpu_slot8/report.json).
+The figures in this section come from the databases of commit 9ec27bc,
+which later clean rebuilds repeated byte for byte.
+
+Outline, pins and clock entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-lane slot is 399.360 x 306.432 um, with its origin at the
+lower-left corner and no symmetry, like the six-lane slot. Its strip is
+39.936 um wide along the west edge, and the lanes (173.664 x 61.560 um each)
+stand in four rows of two, with lane rows at y 12.096, 85.632, 159.168 and
+232.704 um and the east column at x 225.600 um. Pins are the same
+minimum-width rectangles as in `Pins`_, on M4 along the west edge and on M5
+along the south and north edges, and the east edge has none. Positions are
+in um from the slot's origin and were read from the slot's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 22 58
+
+   * - Edge
+     - Layer
+     - Position
+     - Pins
+   * - West
+     - M4
+     - y 12.204 to 73.500
+     - ``load_data``, ``result_data`` and ``result_flags`` of lanes 6 and 7
+       (bottom row), 128, 128 and 16 pins, in that order from the south
+   * - West
+     - M4
+     - y 85.740 to 147.036
+     - the same three buses of lanes 4 and 5
+   * - West
+     - M4
+     - y 147.756 to 158.556
+     - ``issue_instr[47:0]``, ``issue_stall``, ``issue_valid``,
+       ``load_index[5:0]``, ``load_mask[7:0]``, ``load_valid``,
+       ``result_valid``, ``rst_n``, in the row channel above lanes 4 and 5
+   * - West
+     - M4
+     - y 159.276 to 220.572
+     - the same three buses of lanes 2 and 3
+   * - West
+     - M4
+     - y 232.812 to 294.108
+     - the same three buses of lanes 0 and 1 (top row)
+   * - South
+     - M5
+     - x 1.068 to 23.052
+     - ``axi_rst_n``, then the ``s_axi_*`` channels (write address, write
+       data, write response, read address, read data)
+   * - South
+     - M5
+     - x 23.196 to 38.844
+     - ``scan_en``, ``scan_in[33:0]``, ``scan_out[33:0]``
+   * - North
+     - M5
+     - x 391.404
+     - ``axi_clk``
+   * - North
+     - M5
+     - x 398.316
+     - ``clk``, 1.04 um from the north-east corner
+
+The load and result buses are 512 bits wide (``load_data[511:0]``,
+``result_data[511:0]``, ``result_flags[63:0]``), and ``load_mask`` has one
+bit per lane. Lane *i*'s bits form one block beside its own row, from bit
+0 upwards.
+
+Both clocks enter at the north-east corner. The ``clk`` pin drives the root
+of an H-tree along the north margin and down the column channel to the eight
+lane clock pins, and the strip's flops hang on trees of their own. The
+project's clock check on the routed, flat slot read these arrivals, counted
+from each clock's pin (``make slot8-checks``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - SS
+     - FF
+   * - Insertion, ``clk`` pin to its flops (limit 595 ps)
+     - 422.1 to 477.6 ps
+     - 270.2 to 294.9 ps
+   * - Skew over the 31,141 ``clk`` flops (limit 100 ps)
+     - 55.5 ps
+     - 24.7 ps
+   * - ``clk`` pin to the lane clock pins
+     - 276.8 to 287.0 ps
+     - 178.6 to 188.4 ps
+   * - Lane clock pin to its latest flop
+     - 177.7 to 177.9 ps
+     - 106.4 to 106.5 ps
+   * - ``axi_clk`` pin to its 58 flops
+     - 458.9 to 463.0 ps
+     - 290.4 to 292.5 ps
+
+The latency at the ``clk`` pin that the port budgets count from is the
+reference register's arrival, which `Port budgets against the clock pins`_
+gives with the windows. The sign-off command's mean clock arrival over the
+slot's own registers is the figure to balance the chip's port registers to:
+
+.. list-table:: Mean arrival inside the eight-lane slot, from its clock pin
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 438.6 ps
+     - 332.9 ps
+     - 272.9 ps
+   * - ``axi_clk``
+     - 439.8 ps
+     - 339.8 ps
+     - 281.5 ps
+
+Supply and drop
+~~~~~~~~~~~~~~~
+
+The slot's supply pins are its M9 straps, 1.6 um wide and at a pitch of
+5.4 um for a pair, half the six-lane slot's pitch. They run north to south
+from 9 nm below the south edge to 0.243 um short of the north edge (y -0.009
+to 306.189 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Net
+     - M9 straps (x range of each)
+   * - ``VSS``
+     - 3.2 + 5.4k to 4.8 + 5.4k um, k = 0 to 73, 74 straps
+   * - ``VDD``
+     - 5.9 + 5.4k to 7.5 + 5.4k um, k = 0 to 72, 73 straps
+
+Below them lie an M8 mesh of the same width and pitch, M7 straps at 5.4 um
+that land on the lanes' M6 supply pins (0.416 um wide), and the lanes' own
+grids. A chip that continues its M9 straps into the slot's must place the
+slot's x origin on a multiple of 10.8 um, the least common multiple of the
+5.4 um strap pitch and the 0.048 um track pitch.
+
+The drop budget is shared as in `Power`_. With eight lanes, sign-off measured
+at 0.7 V, with 3 mW added to each register-file macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part of the path
+     - Share
+     - Measured
+   * - Lane grid, lane pins to cells
+     - 1.0% (7.0 mV)
+     - 0.65% (4.6 mV)
+   * - Top grid, M9 straps to lane pins and strip cells
+     - 1.5% (10.5 mV)
+     - 1.09% (7.6 mV)
+   * - Chip grid, supply to the M9 straps
+     - what is left of 2.5%
+     - 0.76% (5.3 mV) at most
+
+The slot draws 273.33 mW on its sustained workload, against 204.72 mW with
+six lanes. The top's analysis held every M9 strap at the supply over its
+whole length, so the chip should feed the straps along their length from the
+layer above M9.
+
+Boundary
+~~~~~~~~
+
+The east lanes end 0.096 um from the slot's east edge, but their own shapes
+stop 1.176 um from it, at the lanes' 1.08 um core margin. Nearer the edge lie
+the top's own shapes. Its standard-cell rows run across the whole die, and
+where they are free of lanes (the south and north margins and the three
+channels between lane rows) they end 0.030 um from the east edge with a tap
+cell, whose well, fin, select, M1 and M2 shapes reach that far. The M1 and M2
+rails of those rows do too. M3 to M6 stop 0.695 um or more from the east
+edge, M7 1.960 um, and the M8 and M9 straps 0.360 um. The west edge has the
+rows' starts and rails at 0.000 um, as in the six-lane slot. The hand-off's
+vfpu_slot8.edges.rpt gives the nearest shape to each edge by layer.
+
+The chip must keep a keep-out of 1.0 um on every layer along the east edge,
+as the slot keeps around each lane, and no abutment there. The rows end on
+the slot's own 0.054 um site grid, which is not a whole number of sites from
+the east edge, so a neighbour's cells would break the kit's exact gate
+pitch at the seam. A neighbour's M8 or M9 shape must stand 1.0 um from the
+slot's 1.6 um straps, which end 0.360 um inside the edge, so it needs at
+least 0.640 um of its own. The same 1.0 um keep-out serves the other edges,
+where the six-lane slot's advice holds.
+
+The slot's drop and DRC figures stop at its outline. The drop analysis draws
+only the slot's own current and takes the supply at its M9 straps, so a
+neighbour's current through a shared grid is not in it. The DRC of the
+sign-off command ran on the slot's GDS alone, on 248 of its 1,240 windows,
+and saw nothing outside the outline, so spacing across the edge is the
+chip's check.
 
 Parasitics
 ~~~~~~~~~~
@@ -877,11 +1086,48 @@ whether it inverts end to end.
 Shift mode in a stock timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shift-mode files behave in OpenSTA as `Constraints`_ describes for the
-six-lane slot. Constraints for the shift mode written for a stock timer, and
-a check that counts its timed endpoints against the flops, are not part of
-this hand-off yet. The rule runs a target named by ``HANDOFF_SHIFT_CHECK``
-after the read-back, and none is named.
+In release 2.0 the shift-mode files hold ``scan_en`` at 1 on the pins that
+select the scan input, not on the port. These are the ``SE`` pin of every
+scan flop and the ``scan_en`` pin of every lane, 3,559 pins in the lane and
+2,687 at the top. The clock gates' test pins are left free, and a false path
+from the ``scan_en`` port keeps it untimed, as it is in both modes. OpenSTA
+then finds no constant on the gates' test enable, so it keeps their
+unconditional arc and passes both clock edges.
+flow/handoff/shift_constraints.tcl writes these files from the flow's own
+shift-mode files. It follows the ``scan_en`` tree through its buffers and
+inverters and keeps the value that the port's case analysis gave each pin.
+The flow's timer reads them back with the slack of the hand-off report, and
+OpenSTA differs from it only through the output delays' reference pin, as
+for the other files.
+
+flow/handoff/shift_coverage.tcl then counts, in a plain OpenSTA session on
+the hand-off's files, the flops whose scan input has both a setup and a hold
+check, and the hand-off stops unless every flop is counted. At the top it
+also requires a check on every input of the lane views and a launch on every
+output, because the lanes' own flops are timed through those arcs. The
+counts are in each level's shift_coverage report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Flops
+     - Timed in OpenSTA
+   * - ``vfpu_lane8``
+     - SS, FF
+     - 3,559
+     - 3,559
+   * - ``vfpu_slot8``
+     - SS, FF
+     - 2,679, and 8 lane views with 1,392 inputs and 1,128 outputs
+     - 2,679, and every view input and output
+
+On the flow's own shift-mode files the same count finds 1 of 3,559 flops
+timed in the lane and 36 of 2,679 at the top. A chip that times the slot in
+its own shift mode must hold ``scan_en`` at the same pins, or the registers
+behind the slot's clock gates will drop out of its analysis. Releases 1.0
+and 1.1 keep their files as handed off, with the caveat of `Constraints`_.
 
 Open items
 ----------
@@ -898,9 +1144,13 @@ empty. The items below stand without failing a check:
   (0.38% against 1.47% at the top, 0.77% against 0.56% in a lane), as
   `Power`_ explains. The reports carry the sign-off figures, which are the
   ones to budget against.
-- OpenSTA passes only the falling clock edge through the kit's clock gates
-  in the shift mode, as OpenROAD does, and times output delays with a
-  reference pin from the pin's late clock arrival, so its slack differs from
-  the hand-off report's (see `Constraints`_).
+- In the shift-mode files of releases 1.0 and 1.1, OpenSTA passes only the
+  falling clock edge through the kit's clock gates, as OpenROAD does. Release
+  2.0's files hold ``scan_en`` on the scan enable pins and time every flop
+  (see `Shift mode in a stock timer`_). In all releases OpenSTA times output
+  delays with a reference pin from the pin's late clock arrival, so its slack
+  differs from the hand-off report's (see `Constraints`_).
+- The eight-lane slot's supply budget leaves the chip's grid 0.76% of the
+  2.5% by the measured drops (see `Supply and drop`_).
 - The halo suggested under `Routing over the slot, keep-outs and halos`_
   was not checked by any run.
