@@ -669,9 +669,11 @@ it.
      - CI beside ``make signoff`` took up to 44.6 of the machine's 47 GB.
      - low
      - The release run of five levels runs ``make signoff`` alone with
-       THREADS=8, then the five release runs one at a time, then the
-       hand-offs. CI ran on its own, before it. Memory is sampled every
-       30 s.
+       THREADS=8, then the five release runs one at a time, with
+       ``make handoff`` of 2.0, 1.1 and 1.0 one after another beside them
+       (the hand-off's largest session held 1.4 GB in the runs/ record
+       handoff-01-release-2.0). CI runs on its own, after it. Memory is
+       sampled every 30 s.
      - runs/ record release-2.0, with the peak.
    * - D23
      - The README opened with release 1.1 while release 2.0 was to be the

@@ -287,7 +287,7 @@ functional mode. "Ideal" means before the clock tree.
      - +10.8 slot8, +13.7 flat at FF (+2.3 before)
      - 0
      - 0
-     - 1,154 buffers added, cell area +101 um2
+     - 1,154 buffers added, cell area +84.1 um2
    * - `slot8-04-port-reference <slot8-04-port-reference.rst>`_
      - 112288c, scratch sessions only
      - routed slot before and after its ECO stage, no new route

@@ -85,7 +85,8 @@ it for part of that time) wrote the slot's rows of runs/signoff.csv:
     slack output_hold/func/FF 0.017018 ns (at least 0), rst_n to issue_stall
 
 Setup +27.3 ps, hold +10.8 ps, drop 1.0877%, 273.33 mW on the workload
-(+0.18 mW), cell area 2,992.5 um2 (+101 um2), 24,559 placed cells, mutants
+(+0.18 mW), cell area 2,992.5 um2 (+84.1 um2, the 1,154 buffers; +101 um2
+against the first pass's recorded 2,895.5 um2), 24,559 placed cells, mutants
 29 of 30 and 20 of 20, DRC and LVS clean. ``make slot8-checks`` passed:
 
 .. code-block:: text
