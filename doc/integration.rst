@@ -974,15 +974,18 @@ the slot's own 0.054 um site grid, which is not a whole number of sites from
 the east edge, so a neighbour's cells would break the kit's exact gate
 pitch at the seam. A neighbour's M8 or M9 shape must stand 1.0 um from the
 slot's 1.6 um straps, which end 0.360 um inside the edge, so it needs at
-least 0.640 um of its own. The same 1.0 um keep-out serves the other edges,
-where the six-lane slot's advice holds.
+least 0.640 um of its own. At the other edges the six-lane slot's advice
+holds: 1.0 um at the west edge and 1.08 um (four rows) at the north and
+south edges. As in the six-lane slot, some shapes lie just outside the
+outline at the south edge, up to 0.023 um below it on M5 and 0.009 um for
+the M9 straps (the negative figures of vfpu_slot8.edges.rpt), so each
+keep-out counts from the outline and covers them.
 
 The slot's drop and DRC figures stop at its outline. The drop analysis draws
 only the slot's own current and takes the supply at its M9 straps, so a
 neighbour's current through a shared grid is not in it. The DRC of the
 sign-off command ran on the slot's GDS alone, on 248 of its 1,240 windows,
-and saw nothing outside the outline, so spacing across the edge is the
-chip's check.
+and checks no neighbour, so spacing across the edge is the chip's check.
 
 Parasitics
 ~~~~~~~~~~

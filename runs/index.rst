@@ -325,3 +325,13 @@ functional mode. "Ideal" means before the clock tree.
      - n/a
      - n/a
      - n/a
+   * - `release-2.0 <release-2.0.rst>`_
+     - 3e0d6d9, from a clean checkout
+     - SIGNOFF PASS on all five levels, in make signoff and with --release;
+       hand-offs 2.0, 1.1 and 1.0
+     - +35.7 lane, +22.4 slots, +37.2 lane8, +27.3 slot8
+     - 0
+     - +13.6 lane, +12.7 slot, +6.6 ECO'd slot, +13.0 lane8, +10.8 slot8
+     - 0
+     - 0
+     - peak memory 30.8 of 47 GB; derivative DEFs and GDS as before
