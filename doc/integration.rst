@@ -322,16 +322,26 @@ both are timed as ordinary inputs of their clock (50% of the period, see
 `Port budgets`_).
 
 ``rst_n`` resets the core domain. It must be held low for at least 10
-``clk`` edges, which is the shortest reset that clears every micro-op in
-flight, from power-up too. The register files, ``CTRL`` and ``LANE_MASK``
-keep their contents. ``axi_rst_n`` resets the register domain (``CTRL``,
-``LANE_MASK``, the AXI4-Lite handshake state) at the first ``axi_clk`` edge
-at which it is low. Either reset can be asserted while the other domain
-runs, and they can be released in either order. While the core domain is in
-reset the AXI ready outputs stay low, and while the register domain is in
-reset ``issue_stall`` stays high, so no port takes a transfer that the logic
-behind it cannot serve. The interface specification gives every cycle of this
-(sections Issue port, AXI4-Lite slave and Resets).
+``clk`` edges after power-up, the shortest reset that clears every micro-op
+in flight from any start state, and for at least 2 ``clk`` edges at any later
+reset. A reset of one edge is outside this rule: the micro-op issued at the
+first edge after it samples the accumulators and the forwarding register at
+the edge that clears them, and so reads their values from before the reset
+instead of +0 (interface specification, section Resets). The register files,
+``CTRL`` and ``LANE_MASK`` keep their contents. ``axi_rst_n`` resets the
+register domain (``CTRL``, ``LANE_MASK``, the AXI4-Lite handshake state) at
+the first ``axi_clk`` edge at which it is low. Either reset can be asserted
+while the other domain runs, and they can be released in either order.
+
+The AXI ready outputs are low after the first ``axi_clk`` edge of a core
+reset and after every later ``axi_clk`` edge at which ``rst_n`` is still
+low, and while the register domain is in reset ``issue_stall`` stays high, so
+no port takes a transfer that the logic behind it cannot serve. One access
+is still taken at the start of a core reset: an access whose ready output
+rose at the last ``axi_clk`` edge before the reset is accepted at the
+reset's first ``axi_clk`` edge and completes with its response (interface
+specification, section AXI4-Lite slave). The interface specification gives
+every cycle of this (sections Issue port, AXI4-Lite slave and Resets).
 
 The reset pins also reach logic directly. The ``rst_n`` pin goes through one
 gate to ``issue_stall``, so that the issue port closes in the very cycle a

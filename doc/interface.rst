@@ -534,7 +534,7 @@ After a core reset of L edges, ``rst_n`` is first high again at edge
 r = R0 + L, and the first access can be accepted at r + 2 if r is an
 ``axi_clk`` edge and at r + 3 otherwise (see `Resets`_). That first read
 shows work from before the reset only if it comes no later than R0 + 9, which
-takes L <= 7 when r is an ``axi_clk`` edge and L <= 6 otherwise. After a core reset of 8
+takes 2 <= L <= 7 when r is an ``axi_clk`` edge and 2 <= L <= 6 otherwise. After a core reset of 8
 edges or more it returns 0, unless an instruction was accepted after the
 release and before the read's accepting edge, which can happen because
 instructions are accepted from r + 1.
@@ -565,10 +565,11 @@ The ready outputs come from ``axi_clk`` registers. They are low in every
 ``axi_clk`` cycle that follows an ``axi_clk`` edge at which ``rst_n`` or
 ``axi_rst_n`` was low, so an access is accepted only if both resets were high at
 the ``axi_clk`` edge before it. The register domain sees ``rst_n`` only at
-``axi_clk`` edges, so a core reset that spans no ``axi_clk`` edge (one edge
-between two ``axi_clk`` edges) leaves the ready outputs and the accesses
-alone. The core domain still acts on it, so a read of ``FLAGS`` after it
-returns 0. As AXI requires, the master holds its valid
+``axi_clk`` edges, which are every other ``clk`` edge, so every core reset of
+2 edges or more (see `Resets`_) spans at least one of them. A core reset of
+one edge between two ``axi_clk`` edges, which is outside that rule, leaves
+the ready outputs and the accesses alone, and the core domain still clears
+``FLAGS``. As AXI requires, the master holds its valid
 outputs low while ``axi_rst_n`` is low.
 
 An access whose ready output rose at the last ``axi_clk`` edge before a core
@@ -735,7 +736,8 @@ the register file.
        ``rst_n`` is low and in the cycle after each edge at which it was
        low. An instruction held on the port through a core reset is
        accepted once, at edge r + 1 after the release edge r.
-     - ``protocol`` (core resets of 10 edges and of 1 edge)
+     - ``protocol`` (core resets of 10 edges, and of 1 edge, which is
+       outside the rule of `Resets`_)
    * - Core reset while ``STATUS`` shows work in flight
      - The sequencer is cleared at the reset's first edge and the rest of
        an expanding ``XFORM`` is dropped. Issued micro-ops are counted until
@@ -745,8 +747,9 @@ the register file.
        0, or 1 if an instruction was accepted after the release and before
        the read's edge. After shorter resets it can still show the micro-ops
        issued before the reset (see `Status`_).
-     - ``protocol`` (core resets of 1, 2, 6, 7, 8, 9 and 10
-       edges starting at both parities against ``axi_clk``, in the middle of
+     - ``protocol`` (core resets of 2, 6, 7, 8, 9 and 10 edges, and of 1
+       edge outside the rule of `Resets`_, starting at both parities against
+       ``axi_clk``, in the middle of
        an ``XFORM`` and of an ``FMA`` stream, and the first read after each)
    * - Register reset while ``STATUS`` shows work in flight
      - ``busy`` is not affected. The first read after the reset returns it
@@ -762,7 +765,17 @@ the register file.
 Resets
 ------
 
-Both resets are synchronous and active low. The issue, load and result port
+Both resets are synchronous and active low. ``rst_n`` is held low for at least
+10 ``clk`` edges after power-up, which clears everything in flight from any
+start state, and for at least 2 ``clk`` edges at any later reset. Every
+outcome in this specification holds for resets that keep this rule, and the
+few cases of a core reset of one edge are marked as outside it. After such a
+reset, low at edge R0 alone, the forwarding registers and the accumulators
+are cleared at edge R0 + 9, the edge at which the micro-op issued at
+r + 1 = R0 + 2 samples them, so that micro-op reads their values from before
+the reset instead of +0.
+
+The issue, load and result port
 registers take ``rst_n`` from its pin, so no transfer is accepted or presented
 at an edge where ``rst_n`` is low. Every later pipeline stage takes a copy of
 ``rst_n`` delayed by its own depth, so the reset passes down the pipeline

@@ -238,8 +238,9 @@ the exponent, also from a subnormal to the smallest normal.
        part's five inputs (ar, br, ai, bi and its own addend part) is a
        signaling NaN.
    * - Invalid operation
-     - Quiet NaN and invalid: infinity times zero in either product, or
-       infinities of opposite sign among the three terms with no NaN present.
+     - Quiet NaN and invalid: infinity times zero in either product,
+       whatever NaN is present, or infinities of opposite sign among the
+       three terms with no NaN present.
    * - Infinite term
      - Infinity of that sign, no flag.
    * - Exact zero

@@ -216,7 +216,7 @@ edge. The address is decoded in all 8 bits, so an address with either low bit
 set reads 0 and ignores writes like any unused address. The fields of
 ``CTRL``, ``LANE_MASK`` and ``FLAGS`` all lie in byte 0, so ``s_axi_wstrb[0]``
 alone decides whether a write changes them. ``ID`` reads 0x5646_0106 with 6
-lanes. Read data are registered at the accepting edge from the values before
+lanes in release 1.0. Read data are registered at the accepting edge from the values before
 it, ``FLAGS`` included, which is read across from the ``clk`` domain.
 
 Reset staging
