@@ -324,10 +324,11 @@ both are timed as ordinary inputs of their clock (50% of the period, see
 ``rst_n`` resets the core domain. It must be held low for at least 10
 ``clk`` edges after power-up, the shortest reset that clears every micro-op
 in flight from any start state, and for at least 2 ``clk`` edges at any later
-reset. A reset of one edge is outside this rule: the micro-op issued at the
-first edge after it samples the accumulators and the forwarding register at
-the edge that clears them, and so reads their values from before the reset
-instead of +0 (interface specification, section Resets). The register files,
+reset. A reset of one edge is outside this rule: a micro-op issued at the
+first edge that accepts an instruction after it samples the accumulators and
+the forwarding register at the edge that clears them, and so reads their
+values from before the reset instead of +0 (interface specification, section
+Resets). The register files,
 ``CTRL`` and ``LANE_MASK`` keep their contents. ``axi_rst_n`` resets the
 register domain (``CTRL``, ``LANE_MASK``, the AXI4-Lite handshake state) at
 the first ``axi_clk`` edge at which it is low. Either reset can be asserted
