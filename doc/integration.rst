@@ -328,10 +328,10 @@ reset. A reset of one edge is outside this rule: a micro-op issued at the
 first edge that accepts an instruction after it samples the accumulators and
 the forwarding register at the edge that clears them, and so reads their
 values from before the reset instead of +0 (interface specification, section
-Resets). The register files,
-``CTRL`` and ``LANE_MASK`` keep their contents. ``axi_rst_n`` resets the
-register domain (``CTRL``, ``LANE_MASK``, the AXI4-Lite handshake state) at
-the first ``axi_clk`` edge at which it is low. Either reset can be asserted
+Resets). The register files, ``CTRL`` and ``LANE_MASK`` keep their contents.
+``axi_rst_n`` resets the register domain (``CTRL``, ``LANE_MASK``, the
+AXI4-Lite handshake state) at the first ``axi_clk`` edge at which it is
+low. Either reset can be asserted
 while the other domain runs, and they can be released in either order.
 
 The AXI ready outputs are low after the first ``axi_clk`` edge of a core

@@ -770,17 +770,16 @@ Both resets are synchronous and active low. ``rst_n`` is held low for at least
 start state, and for at least 2 ``clk`` edges at any later reset. Every
 outcome in this specification holds for resets that keep this rule, and the
 few cases of a core reset of one edge are marked as outside it. After such a
-reset, low at edge R0 alone, the forwarding registers and the accumulators
-are cleared at edge R0 + 9, the edge at which the micro-op issued at
-r + 1 = R0 + 2 samples them, so that micro-op reads their values from before
-the reset instead of +0.
+reset, low at edge R0 alone, ``rst_n`` is high again at edge r = R0 + 1, and
+the forwarding registers and the accumulators are cleared at edge R0 + 9,
+the edge at which the micro-op issued at r + 1 = R0 + 2 samples them, so
+that micro-op reads their values from before the reset instead of +0.
 
-The issue, load and result port
-registers take ``rst_n`` from its pin, so no transfer is accepted or presented
-at an edge where ``rst_n`` is low. Every later pipeline stage takes a copy of
-``rst_n`` delayed by its own depth, so the reset passes down the pipeline
-behind the last transfer accepted before it and the release passes behind the
-first transfer accepted after it.
+The issue, load and result port registers take ``rst_n`` from its pin, so no
+transfer is accepted or presented at an edge where ``rst_n`` is low. Every
+later pipeline stage takes a copy of ``rst_n`` delayed by its own depth, so
+the reset passes down the pipeline behind the last transfer accepted before
+it and the release passes behind the first transfer accepted after it.
 
 .. list-table::
    :header-rows: 1
