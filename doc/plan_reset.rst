@@ -25,7 +25,10 @@ edges.
 
 Each port's logic depends on the other domain, so each reset also closes the
 other domain's port (design review R10). The ``axi_clk`` side samples both
-resets, so the AXI ready outputs stay low while the core is in reset. The
+resets, so the AXI ready outputs are low after every ``axi_clk`` edge at which
+``rst_n`` is low. The one access whose ready output rose at the last
+``axi_clk`` edge before a core reset is still accepted at the reset's first
+``axi_clk`` edge (interface specification, section AXI4-Lite slave). The
 ``clk`` side reads a register-domain flop set by ``axi_rst_n`` and keeps
 ``issue_stall`` high and the issue port closed while the register domain is in
 reset. No synchronizer is needed, because the clocks are related.
